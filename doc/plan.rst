@@ -87,7 +87,7 @@ Configuration registers
      - CONTROL
      - [0]
      - 0
-     - SWATH_START: writing 1 makes the next line line 0 of a new swath. Reads as 0.
+     - SWATH_START: writing 1 makes the next line line 0 of a new swath, and writing 0 has no effect. Reads as 0.
    * - 0x01
      - STATUS
      - [3:0]
@@ -114,7 +114,7 @@ Configuration registers
      - 0
      - Column offset of zone z from the yaw axis, signed, in pixels. Exists for z < ZONES.
 
-Bits beyond a register's width are ignored on writes and read as 0. A write or a readback of any other address sets BAD_ADDRESS, and such a readback returns 0.
+Bits beyond a register's width are ignored on writes and read as 0, and the data bits of a readback request are ignored. A write or a readback of any other address sets BAD_ADDRESS, and such a readback returns 0. A readback request that is dropped for overflow still sets BAD_ADDRESS if its address is unknown.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -248,7 +248,7 @@ Reset of the block
 
 - Every register takes its reset value, the sticky status clears, pending readback requests are lost, and no record or line is held.
 - From the edge after ``rst_n`` is sampled low until the reset has reached every control register, ``s_ref_tready``, ``traj_ready`` and ``m_ref_tvalid`` are low. Every transfer that completes before the reset has reached every control register is dropped, and beats that were in flight are lost. An output beat that completes before ``m_ref_tvalid`` falls is a correct beat of the stream before the reset.
-- The first beat accepted after reset starts a packet. Pixel packets are dropped until a configuration packet has been accepted whole, so a reset in mid-line drops the rest of that line and the lines after it.
+- The first beat accepted after reset starts a packet. Pixel packets are dropped until a configuration packet has been accepted whole, so a reset in mid-line drops the rest of that line and the lines after it. Dropped packets are not lines, so they take no record and set no status bit.
 - The line after that configuration packet is line 0 of a new swath, and the first record accepted after reset is its record.
 
 This is the contract with the neighbours. After a reset of the block alone, the renderer must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values, and the trajectory source restarts with the record of the first line after that packet. Neither stream carries a line number, so the block cannot check this.

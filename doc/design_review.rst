@@ -1,0 +1,124 @@
+Mariner-TRR design review
+=========================
+
+The plan was reviewed against the requirements before design work, in one round, by reviewers who had no part in it and who looked for failures in ordinary operation, at limits, errors and mode changes, and in the budgets. A second review of the plan and the requirements added DR-20 to DR-22. Every finding has a failing case, and the fix below is in the specification. The last column names the testbench run or flow run that must show the fault fixed. Its state is in the test plan of the README and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - The renderer leaves one idle cycle after beat 99. The advance, which fell only after the skid ran empty, steps twice without a beat, so the line is packed from stale data and its TLAST spills into the next line.
+     - serious
+     - Predictive low-water mark of two beats of the current line (unless its TLAST beat is held), a line starts only with that reserve, and the skid is deeper by the reserve.
+     - bench ``input_gaps``
+   * - DR-02
+     - With ``m_ref_tready`` registered at its pin, the egress picks the next beat before it knows whether the current one was taken, so a beat is repeated or lost, or the rate halves.
+     - serious
+     - ``m_ref_tready`` drives the output slice's load enable directly, the one input not registered at its pin.
+     - bench ``output_stalls``
+   * - DR-03
+     - With ``traj_ready`` from registered state, records 1 and 2 pass while record 0 still waits in the one-entry register, and line n is paired with record n + 1 until the next reset.
+     - serious
+     - Ready computed from the next occupancy, counting the transfer of the current cycle.
+     - bench ``traj_queue``
+   * - DR-04
+     - Reads of stages 40 and 41 on consecutive edges followed by a two-cycle stall: stage 40 is overwritten before its consumer takes it, and stage 41 counts twice. Line buffers lose pixels the same way.
+     - serious
+     - The wrapper output is the macro output in the cycle after a read and a held copy afterwards, so the consumer is one edge after the read.
+     - bench ``output_stalls``
+   * - DR-05
+     - ``m_ref_tready`` is low from cycle 1000 and ``rst_n`` is low for one cycle at 1050. Gated counters, sequencers and FIFO pointers see no edge and keep their state, and stale beats leave after the reset.
+     - serious
+     - Every advance copy and clock gate enable is forced on while the reset is in the pipeline.
+     - bench ``reset_stall``
+   * - DR-06
+     - A reset at beat 100 of a line makes beat 104 column 0 of line 0, and every later line is 208 columns out of place.
+     - serious
+     - After reset the ingress drops pixel packets until a whole configuration packet (DR-21), lines end at TLAST, and short and long lines are padded or cut with a sticky status bit.
+     - bench ``reset_midline``
+   * - DR-07
+     - 6 um between line buffers with 2 um halos leaves 2 um of rows, too few for the 112 flops and more than 128 hold buffers that each macro needs.
+     - serious
+     - 6 um of rows beside the two halos, a pitch of about 18.4 um.
+     - floorplan check at placement, macro input hold after the clock tree
+   * - DR-08
+     - Sized from the synthesized area, the outline reaches 57 to 59% at placement and over 60% after the tree and hold repair, after it is frozen.
+     - serious
+     - Utilization is measured on the routed database, and the outline is sized at RTL freeze from the routed cell area of the first full pass.
+     - utilization check on every routed database
+   * - DR-09
+     - With a registered ``s_ref_tready`` a skid of 3 gives 442 cycles a line, and neighbours with 16 idle cycles a line give 284 to 288.
+     - medium
+     - Depths derived from the reaction, the reserve and the round trip (specification, Depths), the 272-cycle rate measured with gapless neighbours and a paced run recording its own figure.
+     - bench ``workload`` and ``paced``
+   * - DR-10
+     - At d = +768 the split puts its second weight on bin 7, and a 24-bit sum of deviation and yaw term (0x7FFDA0 + 1000) wraps and clamps to the wrong end.
+     - medium
+     - The sum is formed at full width before the clamp, the span is -768 to +768, and the zero weight at +768 is dropped.
+     - bench ``arith``
+   * - DR-11
+     - Unwritten records counted as zero deviation while written ones carry the yaw term, so with steady yaw the zone kernels slide half a pixel over the first 256 lines.
+     - medium
+     - An unwritten record reads as the on-path record of the current line, with the current yaw.
+     - bench ``history``
+   * - DR-12
+     - With every stage at d = +256 the kernel is [0,0,0,0,256,0,0], and whether output line m then equals input line m + 1 or m - 1 was open.
+     - medium
+     - Bin k weights line m + k - 3 and column c + k - 3.
+     - bench ``arith``
+   * - DR-13
+     - Output line m needs input line m + 3, so the last three lines of a finite swath stayed in the pipeline.
+     - medium
+     - A swath ends with three copies of its last line and three records.
+     - bench ``history``
+   * - DR-14
+     - A readback requested between input lines n - 1 and n was decoded while output line n - 4 was still in the lanes, and could land before its TLAST.
+     - minor
+     - Answered between output lines n - 4 and n - 3, as one beat with TUSER and TLAST set.
+     - bench ``config``
+   * - DR-15
+     - Buffers not yet written are weighted 0, but 0 x X is X in four-state simulation, so output lines 0 to 2 are unknown there.
+     - minor
+     - The data of an unwritten buffer is forced to zero before its multiplier.
+     - four-state Icarus run (not built yet)
+   * - DR-16
+     - Ready registers reset on the same edge as the registers behind them, so a transfer offered in the last cycle before that edge completes into a register being cleared.
+     - minor
+     - Readies cleared from the first reset stage, and transfers that complete while the reset moves through the pipeline are dropped.
+     - bench ``reset_midline``
+   * - DR-17
+     - The sign-off power adds the stated macro power to the macro Liberty's own clock-pin energy, about 66 mW against the stated 20.5 mW.
+     - minor
+     - Sign-off reads run-time Liberty copies of the three macros without internal power.
+     - sign-off power (not run yet)
+   * - DR-18
+     - The size limit of 100,000 cells lets synthesis reach 150,000.
+     - minor
+     - No change: the limit is a ceiling. The planned size is held by the placed-cell count against about 50,000, with ZONES set after trial synthesis.
+     - placed-cell count in runs/
+   * - DR-19
+     - Per-bin rounding gives weight sums from 253 to 259, so a flat 4095 field comes out near 4000 through two kernels of sum 253.
+     - minor
+     - No change, because the rounding is required. The specification states the gain range, so tests do not expect exact flat fields.
+     - bench ``arith`` (flat field)
+   * - DR-20
+     - Only a reset started a swath. A second swath after 1000 lines and three closing copies began at line 1003, put a closing copy on the output, read the first swath's records for 255 lines (each clamped to +768) and lost the top-edge replication.
+     - serious
+     - SWATH_START in CONTROL. At the next line start it restarts the line count, the record fill counter, the line history and the three-line output suppression, as a reset does.
+     - bench ``swaths``
+   * - DR-21
+     - A reset after the TLAST of line 99 and before line 100: the ingress, waiting for a TLAST, dropped all of line 100, and line 101 was paired with record 100 from then on, with no status bit. Resuming on a TLAST also rendered with the configuration that the reset cleared.
+     - serious
+     - After reset the ingress drops pixel packets until a whole configuration packet, and line 0 and the first record are those of the line after that packet.
+     - bench ``reset_midline``
+   * - DR-22
+     - The yaw product had no unit or scale. Read as yaw in 1/256 pixel per column, a yaw of 4 reached the clamp in an outer zone, and only 9 yaw codes were distinct there.
+     - medium
+     - Yaw in 2^-16 rad, zone offset in pixels, and the product scaled to 1/256 pixel by floor((Y x O + 128) / 256) before it is added to the deviation.
+     - bench ``arith`` (yaw scaling)
