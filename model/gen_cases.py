@@ -197,12 +197,14 @@ def case_config(zones):
         14: [packet([wr(STATUS, 0x000003), rd(STATUS)] + zone_reads[3:6])],
         15: [packet([wr(ALONG_CLAMP, 100), wr(CROSS_CLAMP, 50), rd(ALONG_CLAMP)])],
         16: [packet([wr(LINE_PITCH, 0x100), rd(LINE_PITCH)] + zone_reads[6:8])],
+        # after a one-beat line the packet is taken while that line's job still runs
+        20: [packet([wr(LINE_PITCH, 0x0F8), wr(ALONG_CLAMP, 40), wr(CROSS_CLAMP, 10)])],
     }
-    lengths = {3: 100, 4: 300, 11: 255, 12: 257, 13: 1}
+    lengths = {3: 100, 4: 300, 11: 255, 12: 257, 13: 1, 19: 1}
     path_a = Trajectory(rng, along=0x123456, cross=0x654321, yaw=30, yaw_step=5, yaw_limit=60)
     path_b = Trajectory(rng, along=0xFFFF00, cross=0x000080, yaw=-40, yaw_step=5, yaw_limit=60)
-    records = path_a.take(10) + path_b.take(7)
-    for n in range(17):
+    records = path_a.take(10) + path_b.take(14)
+    for n in range(24):
         for piece in gaps.get(n, []):
             ref += piece
         last = line(random_pixels(rng), rng, lengths.get(n, 256), later_tuser=(n == 5))

@@ -731,6 +731,12 @@ module mariner_trr_tb;
       "traj_queue": test_traj_queue();
       "reset_stall": test_reset_stall();
       "reset_midline": test_reset_midline();
+      // Idle input cycles stall the pipeline in every phase of a job with a full
+      // record history, so the trajectory read hold is used on real records.
+      "history": begin
+        gap_mode = GAP_PACED;
+        run_segments_in_turn();
+      end
       "config": begin
         gap_mode = GAP_RANDOM;
         ready_mode = READY_DROPS;
