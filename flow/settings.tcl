@@ -1,0 +1,63 @@
+# KIT
+set design mariner_trr
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set vt_list {L R SL}                             ;# first one carries flops and the clock tree
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
+set thread_count 8
+
+proc kit_libs {corner} {
+    set files {}
+    foreach vt $::vt_list {
+        set tag [dict get {L LVT R RVT SL SLVT} $vt]
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob $::lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib.gz]
+        }
+        lappend files $::lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+    foreach master $::macro_masters { lappend files $::lib_dir/$master.lib }
+    return $files
+}
+
+proc kit_lefs {} {
+    set files [list $::tech_lef]
+    foreach vt $::vt_list { lappend files $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach master $::macro_masters { lappend files $::platform/lef/$master.lef }
+    return $files
+}
+
+# SYNTHESIS
+set synth_corner SS
+set synth_period 888                             ;# ps, the func clock
+# Flops without a scan twin, and cells the platform keeps out of mapping.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# Logic maps to LVT and RVT only, so SLVT comes from timing repair alone and the check counts it.
+set synth_logic_dont_use {*_ASAP7_75t_SL}
+set slvt_max_pct 28
+
+# FLOORPLAN
+set die_width 163.0                              ;# um, 1.4:1, sized at RTL freeze
+set die_height 116.0
+set core_margin 2.16
+set site asap7sc7p5t
+set keepout_size 20.0
+set keepout_center {0.40 0.55}                   ;# fraction of die width and height
+set keepout_layers {M1 M2 M3 M4 M5}
+set macro_halo 2.0
+set line_buffer_pitch 18.4                       ;# 6 um of rows between neighbouring halos
+set orientation {fakeregfile_128x64 MY fakeregfile_64x64 MY fakeram_256x64 MY}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 2.0
+set pin_layers {horizontal M4 vertical M5}
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 8
+set utilization_target 54.0                      ;# percent of the free core
+set utilization_floor 40.0                       ;# placed design, before tree and hold buffers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set layer_adjustment 0.25
