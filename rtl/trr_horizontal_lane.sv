@@ -72,6 +72,37 @@ module trr_horizontal_lane #(
     end
   end
 
+  // OPERANDS
+  // The edge-replicated window and the weights are registered beside the
+  // multipliers, so the edge muxes and the weight broadcast stay out of the
+  // product stage.
+  logic [3:0]  operand_clock;
+  logic [13:0] pixel_operand [7];
+  logic [62:0] weight_operand;
+
+  for (genvar group = 0; group < 4; group++) begin : g_operand_group
+    trr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (advance),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clock[group])
+    );
+  end
+
+  always_ff @(posedge operand_clock[0])
+    for (int tap = 0; tap < 4; tap++)
+      pixel_operand[tap] <= clamped[PARITY + tap];
+
+  always_ff @(posedge operand_clock[1])
+    for (int tap = 4; tap < 7; tap++)
+      pixel_operand[tap] <= clamped[PARITY + tap];
+
+  always_ff @(posedge operand_clock[2])
+    weight_operand[35:0] <= weights[35:0];
+
+  always_ff @(posedge operand_clock[3])
+    weight_operand[62:36] <= weights[62:36];
+
   // PRODUCTS
   logic [4:0]  group_clock;
   logic [22:0] product [7];
@@ -89,7 +120,7 @@ module trr_horizontal_lane #(
     logic [22:0] held;
 
     always_ff @(posedge group_clock[tap / 2])
-      held <= clamped[PARITY + tap] * weights[9*tap +: 9];
+      held <= pixel_operand[tap] * weight_operand[9*tap +: 9];
 
     assign product[tap] = held;
   end

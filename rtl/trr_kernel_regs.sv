@@ -25,8 +25,8 @@ module trr_kernel_regs #(
   localparam logic [8:0] IDLE_PHASE = 9'd511;
   localparam logic [8:0] CROSS_READ_PHASE = 9'd240;
   localparam logic [8:0] ALONG_READ_PHASE = 9'd241;
-  localparam logic [8:0] WINDOW_PHASE = 9'd8;         // output beat 0 at the horizontal multipliers
-  localparam logic [8:0] FIRST_RESULT_PHASE = WINDOW_PHASE + 9'd3;
+  localparam logic [8:0] WINDOW_PHASE = 9'd9;         // output beat 0 at the horizontal edge muxes
+  localparam logic [8:0] FIRST_RESULT_PHASE = WINDOW_PHASE + 9'd4;
   localparam logic [8:0] LAST_RESULT_PHASE = FIRST_RESULT_PHASE + 9'd255;
 
   function automatic logic [8:0] zone_start(input int zone);
@@ -265,8 +265,8 @@ module trr_kernel_regs #(
     horizontal_weights <= cross_next;
 
   // HORIZONTAL PASS CONTROL
-  // Output beat b reaches the horizontal multipliers in phase b + 8 and
-  // leaves in phase b + 11. Input lines 0 to 2 of a swath give no output line.
+  // Output beat b reaches the horizontal edge muxes in phase b + 9 and
+  // leaves in phase b + 13. Input lines 0 to 2 of a swath give no output line.
   logic emit;
 
   assign emit = swath_line >= 3'd3;

@@ -8,6 +8,34 @@ module trr_vertical_lane (
   output logic [13:0] result          // 13.1 format
 );
 
+  // OPERANDS
+  // Pixels and weights are registered beside the multipliers, so the half
+  // select and the weight broadcast stay out of the product stage.
+  logic [3:0]  operand_clock;
+  logic [83:0] pixel_operand;
+  logic [62:0] weight_operand;
+
+  for (genvar group = 0; group < 4; group++) begin : g_operand_group
+    trr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (advance),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clock[group])
+    );
+  end
+
+  always_ff @(posedge operand_clock[0])
+    pixel_operand[47:0] <= taps[47:0];
+
+  always_ff @(posedge operand_clock[1])
+    pixel_operand[83:48] <= taps[83:48];
+
+  always_ff @(posedge operand_clock[2])
+    weight_operand[35:0] <= weights[35:0];
+
+  always_ff @(posedge operand_clock[3])
+    weight_operand[62:36] <= weights[62:36];
+
   // PRODUCTS
   logic [3:0]  group_clock;
   logic [20:0] product [7];
@@ -25,7 +53,7 @@ module trr_vertical_lane (
     logic [20:0] held;
 
     always_ff @(posedge group_clock[tap / 3])
-      held <= taps[12*tap +: 12] * weights[9*tap +: 9];
+      held <= pixel_operand[12*tap +: 12] * weight_operand[9*tap +: 9];
 
     assign product[tap] = held;
   end
