@@ -47,6 +47,72 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; exit 1; }
 	@touch $@
 
+# BACK-END STAGES
+CTS_HASH := $(shell { echo $(PLACE_HASH); $(call settings,CTS); cat flow/corners.tcl flow/cts.tcl flow/report.tcl constraints/shift.sdc; } | $(digest))
+ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/route.tcl; } | $(digest))
+ECO_HASH := $(shell { echo $(ROUTE_HASH); cat flow/eco.tcl; } | $(digest))
+FINISH_HASH := $(shell { echo $(ECO_HASH); $(call settings,FINISH); cat flow/finish.tcl flow/macro_liberty.py; } | $(digest))
+GDS_HASH := $(shell { echo $(FINISH_HASH); cat flow/gds.py; } | $(digest))
+
+CTS_STAMP := $(STAMP_DIR)/cts.$(CTS_HASH)
+ROUTE_STAMP := $(STAMP_DIR)/route.$(ROUTE_HASH)
+ECO_STAMP := $(STAMP_DIR)/eco.$(ECO_HASH)
+FINISH_STAMP := $(STAMP_DIR)/finish.$(FINISH_HASH)
+GDS_STAMP := $(STAMP_DIR)/gds.$(GDS_HASH)
+
+.PHONY: cts route eco finish gds
+
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
+finish: $(FINISH_STAMP)
+gds: $(GDS_STAMP)
+
+PYTHON_EXE ?= python3
+kit_value = $(shell echo 'source flow/settings.tcl; puts [$(1)]' | tclsh)
+MACRO_LIBS = $(foreach master,$(call kit_value,set macro_masters),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+
+# Timing in shift mode, in a session of its own: $(1) stage, $(2) database, $(3) parasitics (empty: estimated).
+define shift_report
+STAGE=$(1) ODB_FILE=$(2) SPEF_FILE=$(3) MODE_SDC=constraints/shift.sdc $(OPENROAD) flow/report.tcl > $(LOG_DIR)/$(1)_shift.log 2>&1 \
+    || { tail -20 $(LOG_DIR)/$(1)_shift.log; exit 1; }
+endef
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	@rm -f $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
+	$(call shift_report,cts,$(FLOW_DIR)/4_cts.odb,)
+	@touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	@rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
+	$(call shift_report,route,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/5_route.spef)
+	@touch $@
+
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	@rm -f $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_eco.log 2>&1 || { tail -20 $(LOG_DIR)/5_eco.log; exit 1; }
+	$(call shift_report,eco,$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_eco.spef)
+	@touch $@
+
+$(FINISH_STAMP): | $(ECO_STAMP)
+	@rm -f $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	$(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_finish.log 2>&1 || { tail -20 $(LOG_DIR)/6_finish.log; exit 1; }
+	$(call shift_report,finish,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.spef)
+	python3 flow/macro_liberty.py --out $(FLOW_DIR)/lib $(MACRO_LIBS)
+	@touch $@
+
+$(GDS_STAMP): | $(FINISH_STAMP)
+	@rm -f $(STAMP_DIR)/gds.*
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/6_final.def --top $(call kit_value,set design) \
+	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(call kit_value,kit_lefs) \
+	    --gds $(call kit_value,set cell_layouts) --allow-empty '$(call kit_value,set gds_allow_empty)' \
+	    --out $(FLOW_DIR)/6_final.gds --picture $(FLOW_DIR)/reports/final.png \
+	    --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(LOG_DIR)/6_gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	@touch $@
+
 # FLOORPLAN CHECK
 check-floorplan: | $(PLACE_STAMP)
 	ODB_FILE=$(FLOW_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|PASSED|FAILED)' ; \
@@ -70,3 +136,19 @@ check-floorplan-damaged: | $(PLACE_STAMP)
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# CHECKS RUN BY CI
+SIGNOFF ?= signoff run signoff/mariner_trr.toml -j 8
+.PHONY: vectors bench early ci
+
+vectors:
+	python3 model/gen_cases.py --check
+	python3 -m unittest model/test_model.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+early: | $(PLACE_STAMP)
+	$(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
+
+ci: vectors bench place check-floorplan check-floorplan-damaged early

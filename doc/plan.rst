@@ -264,26 +264,82 @@ A line starts when its record is in the holding register at the north pins, the 
 Global stall
 ~~~~~~~~~~~~
 
-One registered advance enable freezes every pipeline register. It falls two edges after its cause (status register, then advance copy), so both conditions are predictive:
+One registered advance enable freezes every pipeline register. Its loads are clock gate enables and SRAM enables, not flop enables. The stall status bits are registers that sample the state of the ingress and the egress in cycle t, and the advance copies are registered from those bits one edge later. The state of cycle t therefore decides the advance of cycle t + 2, while cycles t and t + 1 may still advance on earlier decisions, so both conditions are predictive.
 
-- The output FIFO has no more free entries than the beats that can arrive during the reaction.
-- Inside a line, the input skid holds no more beats of that line than the reaction can consume (two), unless the line's TLAST beat is among them. A line starts only with that reserve present.
+The advance is copied once per region (ingress and line buffers, vertical lanes, horizontal lanes, egress, kernel engine, kernel queue and registers, line sequencer). Each copy is computed from the same registered status bits and is kept apart through synthesis. Every copy is forced high while the reset is in the pipeline and in the first cycle after it, because gated control registers need clock edges to take their reset, and the status bits may still hold values from before the reset.
 
-The advance is copied once per region (ingress and line buffers, vertical lanes, horizontal lanes, egress, kernel engine, kernel queue and registers). Each copy is computed from the same registered status bits and kept apart through synthesis. Its loads are clock gate enables and SRAM enables.
+Ingress
+~~~~~~~
 
-Depths
+We count the beats held by the ingress as ``held``: the skid entries plus the beat in the port register. A beat in the port register is in the skid one edge later, so every beat counted in cycle t can be taken by cycle t + 1. Beats that arrive in cycle t or later are not counted, because the renderer may leave those cycles idle.
+
+A line takes one skid beat in each advance cycle from its phase 0 until the beat that ends it (TLAST, or beat 255 of a long line). Inside that span the advance of cycle t + 2 needs three beats in hand in cycle t, one each for cycles t, t + 1 and t + 2. So the ingress reports:
+
+- starved, when a line is being taken, ``held`` is 2 or less, and the beat that ends the line is neither in the skid nor in the port register.
+- line ready, when no line is being taken, the skid head is a pixel beat, and ``held`` is 3 or more or the beat that ends the line is held.
+
+A line starts only when the ingress reports line ready. Between lines nothing takes a beat of the next line, so the reserve only grows while the sequencer waits for the kernel job or the record. A configuration packet that is only partly taken leaves a configuration beat at the skid head, or an empty skid, so no line starts before the whole packet has been taken. Commands pass one register on their way to the configuration and take effect at least one edge before ``line_start`` can rise. After a short line, the configuration packet that follows it can be taken while the padding of that line still runs, and its writes reach only the shadow copies.
+
+``s_ref_tready`` is registered. In cycle t it is computed for cycle t + 1 as ``held`` of cycle t + 1 being below 8, from the skid count after this cycle's push and pop and from this cycle's transfer. ``held`` thus never exceeds the skid depth of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Skid depth
+     - 8 entries
+   * - Reserve, for the stall and for a line start
+     - 3 beats, or the beat that ends the line
+   * - ``held`` inside a line with a gapless renderer
+     - 7
+   * - Idle renderer cycles inside a line without a stall
+     - 4
+
+With a gapless renderer the skid fills to 8 while the kernel job finishes (phases 256 to 271) and settles at a ``held`` of 7 after the first pop of the next line, one below the depth because the ready is registered. A skid of 3 would settle at the reserve and halve the rate. With 8 entries the first four idle cycles inside a line lower ``held`` to 3 without a stall. The fifth starts a stall of three cycles, after which ``held`` is 5 again, so the next two idle cycles of that line are free. Each idle cycle beyond the first four therefore costs about one cycle, because the freeze also holds kernel synthesis. The 272-cycle rate is measured with gapless neighbours, and the paced run records its own figure.
+
+Egress
 ~~~~~~
 
-``s_ref_tready`` is registered and computed from the next occupancy of the skid, which counts the transfer of the current cycle, so a transfer is never accepted beyond the free entries. With the skid full, a pop in cycle t raises ``s_ref_tready`` for cycle t + 1, and a gapless renderer then pushes one beat in every cycle. In a line the occupancy settles at D - 1 for a skid of D entries. The reserve of the stall rule is three beats (two consumed during the reaction and one left), so D - 1 must be at least 3 for a gapless line to run without a stall. A skid of 3 settles at the reserve and halves the rate. We use D = 8, which leaves four spare beats, so a renderer may leave up to four idle cycles in a line before the first stall, and the idle cycles between lines refill the skid.
+The output FIFO has 8 entries and is written in advance cycles only, at most once a cycle, by the pixel path or by a readback beat. Readback beats are read from the active copies in phases 1 to 4 and written in phases 2 to 5. The first result beat of a line comes in phase 11 (the pixel path's fixed latency), so the two never meet. Reads of the FIFO are not counted on, because ``m_ref_tready`` can stay low. With ``count`` entries in cycle t, writes can land at the edges that end cycles t, t + 1 and t + 2, so the egress reports full when the FIFO holds 6 or more entries. With a comparator that never drops ``m_ref_tready``, 256 beats leave every 272 cycles and the FIFO never fills.
 
-The output FIFO is written at most once a cycle by the pixel path or the readback insertion, and the advance falls while it has three or fewer free entries (two pushes during the reaction and one in flight at the egress). We use 8 entries. With a comparator that never drops ``m_ref_tready``, 256 beats leave every 272 cycles and the FIFO never fills.
+``m_ref_tready`` selects between two precomputed next values of the output slice, the read pointer, the FIFO count and ``m_ref_tvalid``. Its path is one mux level into about 40 flops, with 511 ps for it.
 
-Every cycle that a neighbour leaves idle inside a line beyond the spare beats adds one cycle to that line, because the freeze also holds kernel synthesis. The 272-cycle rate is measured with gapless neighbours, and the paced run records its own figure.
+Line sequencer
+~~~~~~~~~~~~~~
+
+The sequencer counts advance cycles from phase 0 and rests at phase 271. At the edge that ends phase 271 it raises ``line_start`` when the ingress reports line ready and the record is present, so consecutive lines start exactly 272 advance cycles apart when nothing waits. ``line_start`` changes only at advance edges, so it is high in exactly one advance cycle. ``swath_start`` rises with it for the first line after reset and when SWATH_START was written since the previous line start.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is registered at the south edge and reaches the control registers (valid bits, sequencers, counters, configuration) through a replicated two-stage pipeline. Datapath registers have no reset. ``s_ref_tready`` and ``traj_ready`` are cleared from the first stage, one cycle before the logic behind them, and stay low with ``m_ref_tvalid`` until the reset has reached every control register. Every advance copy and clock gate enable is forced on while the reset is in the pipeline, because a synchronous reset needs clock edges, and a stall would otherwise keep gated registers out of it.
+``rst_n`` is sampled by two pin registers at the south edge. One feeds a replicated two-stage pipeline that reaches the control registers (valid bits, sequencers, counters, configuration). The other, together with the first stage, holds ``reset_ready``, from which the port readies and ``m_ref_tvalid`` are cleared, one cycle before the logic behind them. Datapath registers have no reset.
+
+We number the edges from the first rising edge that samples ``rst_n`` low (edge 0). Edge r is the first one that samples it high again, so a one-cycle pulse has r = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or port
+     - State
+   * - ``rst_n`` pin registers
+     - low after edges 0 to r - 1
+   * - ``reset_ready``
+     - high after edges 0 to r
+   * - First stage
+     - high after edges 1 to r
+   * - Region copies (second stage)
+     - high after edges 2 to r + 1
+   * - Control registers
+     - take their reset values at edges 3 to r + 2
+   * - Advance copies
+     - forced high after edges 1 to r + 2
+   * - ``s_ref_tready``, ``traj_ready``
+     - low after edges 1 to r + 1, computed again from edge r + 2
+   * - ``m_ref_tvalid``
+     - low after edge 1 until a new output beat is ready
+
+No transfer on the reference input completes at edges 2 to r + 2. A beat taken at edge 1 or earlier that has not left the ingress by edge 3 is dropped there, and so is whatever it already passed on. The first transfer that is kept completes at edge r + 3. An output beat that completes at edge 1 or earlier is a beat of the stream before the reset, and a beat still in the output slice after edge 1 is lost.
 
 Memories
 ~~~~~~~~
@@ -313,3 +369,78 @@ Each macro sits behind a wrapper. In the cycle after a read the wrapper output i
 Line n goes into the buffer that held line n - 6. Word a is read at beat 2a and written after beat 2a + 1, so a read and a write never meet on one address in one cycle. Tap j of the vertical lane always takes buffer j (tap 6 takes the input), and the kernel is rotated once per line instead of the data. The data of a buffer not written since the swath started is forced to zero before its multiplier, and the weights of the lines before line 0 are folded onto the tap of line 0, so no output depends on memory contents from before the swath and four-state simulation shows no unknown value.
 
 A record not written since the swath started reads as the on-path record of the current line, tracked by a fill counter, so no output depends on the trajectory buffer's contents from before the swath either.
+
+Floorplan
+---------
+
+The block is placed from the data flow. Pixels enter on the west, pass the line buffers and the vertical lanes, cross the keep-out and leave through the horizontal lanes and the egress on the east. Records enter on the north, east of the keep-out, and the kernels reach the lanes from the kernel queue.
+
+.. list-table:: Main sizes (first estimate, fixed at RTL freeze)
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Die
+     - 163 x 116 um
+     - 1.4:1, from 6,700 um2 of synthesized cells plus scan and 10% growth at 54%, plus 2,621 um2 of macros
+   * - Core margin
+     - 2.16 um
+     - eight rows of 0.27 um, room for the pins to escape
+   * - Keep-out
+     - x 55.2 to 75.2, y 53.8 to 73.8 um
+     - 20 x 20 um centred at 40% of the width and 55% of the height
+   * - Line buffer pitch
+     - 18.4 um
+     - 8.36 um macro, two 2 um halos and 6 um of rows
+   * - Line buffer columns
+     - x 2.16, 20.56 and 38.96 um
+     - three on the south edge (LB0 to LB2) and three on the north edge (LB3 to LB5), orientation MY
+   * - East macros
+     - x 77.2 um
+     - the trajectory SRAM on the north edge and the kernel queue below it, each halo on the keep-out's edge
+
+The keep-out is a hard placement blockage with its rows removed, and an obstruction on M1 to M5, so no cell, rail, strap or via of those layers lies in it. Wires on M6 and M7 may cross it.
+
+Each channel between two line buffers holds 6 um of rows. A line buffer needs about 112 flops of capture, write data and address beside its pins, and its 64 inputs need hold buffers for the macro's 50 ps hold (DR-07). The pins of every line buffer face east, towards the vertical lanes between the two rows.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place
+   * - West
+     - ``s_ref_*``
+     - within 15 um of mid-height
+   * - East
+     - ``m_ref_*``
+     - within 15 um of mid-height
+   * - North
+     - ``traj_*``
+     - east of the trajectory SRAM
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` at the middle, the others within 14 um of it
+
+Signal pins are on M4 (horizontal) and M5 (vertical). Signals route on M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, straps on M5 (5.4 um pitch), M6 (5.4 um) and M7 (10.8 um), and an M8 and M9 mesh at 21.6 um, whose M9 straps are the block's supply pins. The macros join the grid from their M4 pins through M5. The static drop limit is 2.5% per rail, with 2.5 mW for each two-port macro and 3 mW for the trajectory SRAM. The kit's macro Liberty charges about 3 mW a clock pin on its own, so sign-off is given run-time copies of the three macros' Liberty without internal power, and the stated powers come from the configuration alone (DR-17).
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area of the routed database, without fill, decap and taps, over the core less the macros with their 2 um halos and the keep-out. It must be 54%. Scan, repair, clock and hold buffers add 10 to 25% to the synthesized area, so the outline is sized at RTL freeze from the routed cell area of the first full pass, not from synthesis (DR-08). The placed design of the first runs is at about 50% before the clock tree and hold repair.
+
+Clocking and scan
+-----------------
+
+One clock tree is built from ``clk`` at the middle of the south edge. Register groups of 16 to 64 flops are gated by ``trr_clock_gate``, which wraps the ICG cell, with the regional advance copy as enable and ``scan_en`` as test enable. The SRAM clock pins hang on the register tree, so the macros are clocked with the flops that feed them. Flops and the clock tree use LVT. SLVT is kept under 28% of cells, and RVT serves hold buffers.
+
+Synthesis maps every flop to a cell with a scan twin, and placement swaps them to SDFH and stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``, by location, balanced within one flop and ending near the south pins. SDFH has only an inverted output, so the chains may invert, and the scan chain description records the polarity of every chain. In ``shift`` the clock runs at 100 MHz with ``scan_en`` held high.

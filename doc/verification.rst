@@ -1,0 +1,130 @@
+Mariner-TRR verification
+========================
+
+The block is checked against the reference model at stream level. The model in ``model/trr_model.py`` was written from the specification before the RTL, and ``model/gen_cases.py`` turns it into the vector files in ``tests/cases/``. The top-level testbench in ``tb/mariner_trr_tb.sv`` was written from the specification by an engineer who did not write the RTL. It drives the three streams with the timing of each run, and compares every output beat with the model's, in order.
+
+Vector cases
+------------
+
+Each case has three files: the reference input beats, the records and the expected output beats, split into segments. Segment k is what the neighbours send after the k-th reset. The first word of each file is its word count. ``python3 model/gen_cases.py --check`` regenerates every file and fails on any difference, and CI runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Segments
+     - Content
+   * - ``workload``
+     - 1
+     - 24 lines and three closing copies, random pixels, a trajectory with small deviations, yaw and zone offsets
+   * - ``config``
+     - 1
+     - packets between many lines, up to six readbacks in a gap, every register, bad addresses, STATUS clears, short and long lines, SWATH_START, a packet taken while the job of a one-beat line still runs
+   * - ``arith``
+     - 11
+     - deviations of -768, -767, 767 and 768 on both axes with full and small clamps, the 24-bit wrap, one-pixel shifts both ways on each axis, flat fields with weight sums of 253 and 259, yaw scaling
+   * - ``history``
+     - 1
+     - 300 lines with steady yaw and three closing copies, so the record history fills and the fill counter saturates
+   * - ``swaths``
+     - 1
+     - two swaths without a reset, short and long lines, kernels that differ by zone
+   * - ``reset``
+     - 4
+     - four short swaths, each opened by a configuration packet, for resets in mid-traffic
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Stimulus
+     - Covers
+   * - ``workload``
+     - workload
+     - gapless neighbours; prints ``FIGURE cycles_per_line``
+     - throughput, DR-09, power activity
+   * - ``paced``
+     - workload
+     - 16 idle input cycles a line at random beats; prints ``FIGURE paced_cycles_per_line``
+     - DR-09
+   * - ``input_gaps``
+     - workload
+     - ``s_ref_tvalid`` gaps of 1 to 5 cycles at random beats, always at the first four beats and at beats 99 and 254
+     - DR-01
+   * - ``output_stalls`` (two seeds)
+     - workload
+     - random ``m_ref_tready`` with one- and two-cycle drops, AXI4-Stream stability checks
+     - DR-02, DR-04
+   * - ``traj_queue``
+     - reset
+     - three records queued at reset release, back-to-back records
+     - DR-03
+   * - ``reset_stall``
+     - reset
+     - a one-cycle reset during a long ``m_ref_tready`` stall
+     - DR-05
+   * - ``reset_midline``
+     - reset
+     - resets in mid-line with the renderer going on, transfers offered in every cycle around the reset, an access in the first cycle after it on every port, a reset right after a TLAST
+     - DR-06, DR-16, DR-21
+   * - ``config``
+     - config
+     - random gaps and ``m_ref_tready`` drops
+     - DR-14, shadow and active copies
+   * - ``arith``
+     - arith
+     - gapless
+     - DR-10, DR-12, DR-19, DR-22
+   * - ``history``
+     - history
+     - paced input, so stalls fall on reads of real records
+     - DR-11, DR-13, DR-04
+   * - ``swaths``
+     - swaths
+     - gapless
+     - DR-20, zone boundaries
+
+Within a segment the output must equal the model's exactly. At a reset, the beats received so far must be a prefix of the segment's output, and the next segment must then come out whole. The bench also checks that the readies and ``m_ref_tvalid`` fall on the edge after ``rst_n`` is sampled low, that no control output is unknown after reset, and it ends a run with BENCH FAIL after 20,000 cycles without an output beat.
+
+Results
+-------
+
+Figures come from ``signoff run signoff/mariner_trr.toml --only lock,design,bench,coverage,mutants`` on the commit that adds this note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 runs pass, 2.5 s of simulation together
+   * - cycles per line, gapless
+     - 272 (limit 272)
+   * - cycles per line, paced
+     - 284.38
+   * - coverage
+     - 100% of lines and 100% of branches, no exclusion
+   * - mutants
+     - 29 of 30 over all modules and 19 of 20 in control logic caught (bars 26 and 14), after the tests below
+
+Three mutants survived the first bench and each got a better test. Two kept the configuration's active copy loading outside the line start, which the ``config`` case now shows with a packet taken while the job of a one-beat line still runs. One stuck a bit of the trajectory read hold, which the ``history`` run now reaches by pacing its input. Two survivors are left, and both are equivalent by reasoning, not by proof:
+
+- Bit 7 of the line buffer's beat index, inverted. That bit is used only on odd beats (read and write addresses, the last-beat test), and the inversion changes it only on even beats.
+- Bit 7 of the trajectory fill counter's reset value. The first line after every reset starts a swath, which sets the counter to 1, so its reset value is never read.
+
+Own checks
+----------
+
+- ``model/test_model.py``: 16 hand-worked values from the specification. A copy of the model without the yaw rounding, and one with the vertical taps reversed, each failed it.
+- ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
+- ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
+
+Not yet built or run
+--------------------
+
+- The four-state Icarus run of DR-15. The unit benches of the line buffers ran in Icarus with unknown pixel data outside valid beats and showed no unknown output, but the project testbench does not yet run in Icarus.
+- Gate-level simulation, the scan shift simulation and equivalence, which need the final netlist.
