@@ -77,7 +77,7 @@ module trr_horizontal_lane #(
   // multipliers, so the edge muxes and the weight broadcast stay out of the
   // product stage.
   logic [3:0]  operand_clock;
-  logic [13:0] pixel_operand [7];
+  logic [6:0][13:0] pixel_operand;
   logic [62:0] weight_operand;
 
   for (genvar group = 0; group < 4; group++) begin : g_operand_group
