@@ -30,6 +30,9 @@ proc kit_lefs {} {
 # SYNTHESIS
 set synth_corner SS
 set synth_period 888                             ;# ps, the func clock
+# Booth multipliers with the speed script placed at 53,951 cells and -39 ps;
+# the area script, which maps with a delay target, gave 62,565 cells and -42 ps.
+set abc_script abc_speed
 # Flops without a scan twin, and cells the platform keeps out of mapping.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 # Logic maps to LVT and RVT only, so SLVT comes from timing repair alone and the check counts it.
@@ -61,3 +64,23 @@ set utilization_floor 40.0                       ;# placed design, before tree a
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set layer_adjustment 0.25
+
+# CTS
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L           ;# drives the two 25 fF clock pins of one SRAM
+set clock_wire_layer M5                          ;# 19 ohm/um against the platform's 51 for clock wires
+set setup_margin 0                               ;# ps
+set hold_margin 10                               ;# ps, room for the flat top's worse hold
+set hold_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}   ;# hold buffers come from RVT
+
+# ROUTING
+# The placed design's route estimate used at most 34% of M2 and overflowed nowhere, so every layer keeps the platform's 0.25.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Plain fillers only, because decap placed after routing can break spacing to the wires.
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# FINISH
+set physical_cells {FILLER* TAPCELL*}            ;# left out of the final netlist
+set cell_layouts [lmap vt $vt_list { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_allow_empty {^fake}                      ;# the kit's SRAMs have no layout and stay black boxes

@@ -16,7 +16,7 @@ hierarchy -check -top $design
 
 # COARSE
 # Modules stay apart until after mapping, so that each one's cell count is its own.
-synth -top $design -noabc
+synth -top $design -noabc -booth
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # The flow stitches the chains, so the tied scan outputs are left undriven here.
@@ -42,7 +42,7 @@ set liberty_args {}
 foreach lib $libs { lappend liberty_args -liberty $lib }
 set logic_dont_use_args $dont_use_args
 foreach pattern $synth_logic_dont_use { lappend logic_dont_use_args -dont_use $pattern }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$logic_dont_use_args -constr $constraint_file -D $synth_period
+abc -script $::env(FLOW_HOME)/scripts/$abc_script.script {*}$liberty_args {*}$logic_dont_use_args -constr $constraint_file -D $synth_period
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
