@@ -1,6 +1,6 @@
 // Trajectory-synchronized TDI reference renderer for one 512-pixel sensor tap.
 module mariner_trr #(
-  parameter int ZONES = 4
+  parameter int ZONES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

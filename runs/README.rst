@@ -1,0 +1,107 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, failed ones too. Timing is setup and hold at SS (0.63 V, 100 C) in ``func``, from OpenROAD after placement with estimated parasitics and ideal clocks, with the macros' typical-only Liberty, so every figure is an estimate until the sign-off run. Utilization follows the specification's formula (standard cells over the core less macros, halos and keep-out). Overflow is from the global-route estimate at placement. The RTL and flow columns give the commits whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Flow
+     - Stage
+     - ZONES
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+   * - P1
+     - 1edafe0
+     - e77b54f
+     - placement
+     - 4
+     - 51,576
+     - 49.9%
+     - -112.4
+     - -14,199
+     - +1.4
+     - 0
+     - not routed
+   * - P2
+     - 1edafe0
+     - e77b54f, Booth, area script
+     - placement
+     - 4
+     - 67,672
+     - 60.6%
+     - -57.9
+     - -11,683
+     - +1.4
+     - 0
+     - not routed
+   * - P3
+     - 1edafe0
+     - e77b54f, Booth, speed script
+     - placement
+     - 4
+     - 55,126
+     - 52.2%
+     - -140.8
+     - -21,829
+     - +1.3
+     - 0
+     - not routed
+   * - P4
+     - e57326a
+     - e77b54f, Booth, area script
+     - placement
+     - 4
+     - 62,565
+     - 59.4%
+     - -41.8
+     - -3,205
+     - +1.5
+     - 0
+     - not routed
+   * - P5
+     - e57326a
+     - b9ad72b
+     - placement
+     - 4
+     - 53,951
+     - 52.9%
+     - -39.1
+     - -3,175
+     - +1.4
+     - 0
+     - not routed
+
+   * - P6
+     - e57326a, ZONES = 2
+     - b9ad72b
+     - placement
+     - 2
+     - 48,412
+     - 47.0%
+     - -42.9
+     - -3,305
+     - +2.3
+     - 0
+     - not routed
+   * - P7
+     - e57326a, ZONES = 3
+     - b9ad72b
+     - placement
+     - 3
+     - 50,915
+     - 49.8%
+     - -38.1
+     - -3,002
+     - +1.4
+     - 0
+     - not routed
+
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``.
