@@ -3,7 +3,7 @@ Mariner-TRR specification
 
 Mariner-TRR renders the reference image that one 512-pixel sensor tap sees through a 256-stage TDI sensor while the stage follows a measured trajectory. The rendered 12-bit reference enters on the west as a stream of lines, is smeared by a separable 7 x 7 kernel and leaves on the east. The kernel of every line is built from the last 256 interferometer records, which arrive from the north, one per sensor line.
 
-The block is one flat ASAP7 level, ``mariner_trr``, on one clock, ``clk``, at 1.125 GHz (888 ps), closed at SS, 0.63 V, 100 C. It holds eight SRAM macros. The number of column zones is the parameter ``ZONES`` (2 to 8). The reference model in ``model/`` follows this document at every rounding, and the testbench compares the RTL with it beat for beat.
+The block is one flat ASAP7 level, ``mariner_trr``, on one clock, ``clk``, at 1.125 GHz (888 ps), closed at SS, 0.63 V, 100 C. It holds eight SRAM macros. The number of column zones is the parameter ``ZONES`` (2 to 8), set to 3 because that brings the placed block nearest to 50,000 cells. The reference model in ``model/`` follows this document at every rounding, and the testbench compares the RTL with it beat for beat.
 
 Throughout this document, ``floor`` rounds towards minus infinity, ``>>>`` is an arithmetic shift, and ``signed24(x)`` takes the 24-bit value ``x mod 2^24`` as a two's complement number.
 
@@ -301,7 +301,7 @@ With a gapless renderer the skid fills to 8 while the kernel job finishes (phase
 Egress
 ~~~~~~
 
-The output FIFO has 8 entries and is written in advance cycles only, at most once a cycle, by the pixel path or by a readback beat. Readback beats are read from the active copies in phases 1 to 4 and written in phases 2 to 5. The first result beat of a line comes in phase 11 (the pixel path's fixed latency), so the two never meet. Reads of the FIFO are not counted on, because ``m_ref_tready`` can stay low. With ``count`` entries in cycle t, writes can land at the edges that end cycles t, t + 1 and t + 2, so the egress reports full when the FIFO holds 6 or more entries. With a comparator that never drops ``m_ref_tready``, 256 beats leave every 272 cycles and the FIFO never fills.
+The output FIFO has 8 entries and is written in advance cycles only, at most once a cycle, by the pixel path or by a readback beat. Readback beats are read from the active copies in phases 1 to 4 and written in phases 2 to 5. The first result beat of a line comes in phase 13 (the pixel path's fixed latency), so the two never meet. Reads of the FIFO are not counted on, because ``m_ref_tready`` can stay low. With ``count`` entries in cycle t, writes can land at the edges that end cycles t, t + 1 and t + 2, so the egress reports full when the FIFO holds 6 or more entries. With a comparator that never drops ``m_ref_tready``, 256 beats leave every 272 cycles and the FIFO never fills.
 
 ``m_ref_tready`` selects between two precomputed next values of the output slice, the read pointer, the FIFO count and ``m_ref_tvalid``. Its path is one mux level into about 40 flops, with 511 ps for it.
 

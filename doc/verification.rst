@@ -93,7 +93,7 @@ Within a segment the output must equal the model's exactly. At a reset, the beat
 Results
 -------
 
-Figures come from ``signoff run signoff/mariner_trr.toml --only lock,design,bench,coverage,mutants`` on the commit that adds this note.
+Figures come from ``signoff run signoff/mariner_trr.toml --only lock,design,bench,coverage,mutants`` at commit 4573613 (ZONES = 3).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-boxes_file, png_file = sys.argv[1:]
+boxes_file, png_file = sys.argv[1:3]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1630
 colors = {"cell": 0x9aa5b1, "flop": 0x2f6fb0, "macro": 0x505050, "keepout": 0xd03030, "pin": 0x20a040, "die": 0x000000}
 
 layout = db.Layout()
@@ -31,4 +32,4 @@ for kind, layer in layers.items():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1630, 1160)
+view.save_image(png_file, width, round(width * 1160 / 1630))

@@ -103,5 +103,19 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +1.4
      - 0
      - not routed
+   * - P8
+     - 4573613
+     - 4573613
+     - placement
+     - 3
+     - 50,915
+     - 49.8%
+     - -38.1
+     - -3,002
+     - +1.4
+     - 0
+     - not routed
+
+P8 is ``make place`` on the committed files, and repeats P7 exactly. ``layout.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list.
 
 Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``.
