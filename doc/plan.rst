@@ -368,6 +368,8 @@ Each macro sits behind a wrapper. In the cycle after a read the wrapper output i
 
 Line n goes into the buffer that held line n - 6. Word a is read at beat 2a and written after beat 2a + 1, so a read and a write never meet on one address in one cycle. Tap j of the vertical lane always takes buffer j (tap 6 takes the input), and the kernel is rotated once per line instead of the data. The data of a buffer not written since the swath started is forced to zero before its multiplier, and the weights of the lines before line 0 are folded onto the tap of line 0, so no output depends on memory contents from before the swath and four-state simulation shows no unknown value.
 
+The kernel queue holds seven line slots of ZONES + 1 words. Kernel n goes into slot n mod 7, where n counts the lines since reset, at address slot x (ZONES + 1) + unit, with unit 0 the cross-scan kernel and unit 1 + z the along-scan kernel of zone z. Its words are written within 40 cycles after job n ends and read while input line n + 3 streams in, so at most four slots are live.
+
 A record not written since the swath started reads as the on-path record of the current line, tracked by a fill counter, so no output depends on the trajectory buffer's contents from before the swath either.
 
 Floorplan

@@ -122,6 +122,7 @@ Own checks
 - ``model/test_model.py``: 16 hand-worked values from the specification. A copy of the model without the yaw rounding, and one with the vertical taps reversed, each failed it.
 - ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
 - ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
+- The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
 
 Not yet built or run
 --------------------
