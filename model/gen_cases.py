@@ -289,6 +289,11 @@ def case_history(zones):
                       along_noise=200, cross_step=50, yaw=300)
     ref = setup(zones, offsets=zone_centres(zones))
     records = path.take(300)
+    # a six-pixel step at line 200 puts half the stages or more at the kernel's
+    # ends from then on, so the outer weights reach 128 and more
+    for index in range(200, 300):
+        along, cross, yaw = model.record_fields(records[index])
+        records[index] = model.record(along + 1536, cross - 1536, yaw)
     for n in range(300):
         last = line([(7 * c + 13 * n + (c * n) % 97) & 0xFFF for c in range(model.LINE_PIXELS)])
         ref += last
