@@ -50,7 +50,7 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 # BACK-END STAGES
 CTS_HASH := $(shell { echo $(PLACE_HASH); $(call settings,CTS); cat flow/corners.tcl flow/cts.tcl flow/report.tcl constraints/shift.sdc; } | $(digest))
 ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/route.tcl; } | $(digest))
-ECO_HASH := $(shell { echo $(ROUTE_HASH); cat flow/eco.tcl; } | $(digest))
+ECO_HASH := $(shell { echo $(ROUTE_HASH); $(call settings,ECO); cat flow/eco.tcl; } | $(digest))
 FINISH_HASH := $(shell { echo $(ECO_HASH); $(call settings,FINISH); cat flow/finish.tcl flow/macro_liberty.py; } | $(digest))
 GDS_HASH := $(shell { echo $(FINISH_HASH); cat flow/gds.py; } | $(digest))
 

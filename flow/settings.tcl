@@ -77,8 +77,15 @@ set hold_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}   ;# hold buffers come fr
 # ROUTING
 # The placed design's route estimate used at most 34% of M2 and overflowed nowhere, so every layer keeps the platform's 0.25.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# At global route a full setup repair of 322 failing endpoints took 17 minutes (WNS -151 to -103 ps)
+# on a placement 112 ps short of the clock, so on routed wires only the worst tenth are repaired.
+set route_repair_tns 10                          ;# percent of failing endpoints
 # Plain fillers only, because decap placed after routing can break spacing to the wires.
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_rounds 6                                ;# buffers added at most to one endpoint after repair
 
 # FINISH
 set physical_cells {FILLER* TAPCELL*}            ;# left out of the final netlist

@@ -1,0 +1,133 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/corners.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+
+# DESIGN
+read_built_design $flow_dir/5_route.odb $::env(SDC_FILE)
+foreach corner {slow fast} { read_spef -corner $corner $flow_dir/5_route.spef }
+foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# A net keeps its wires only while its pins, their cells and their places stay as routed.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
+
+set routed {}
+foreach net [signal_nets] { dict set routed [$net getName] [net_pins $net] }
+set before [report_timing_corners eco_before]
+set before_electrical [report_electrical $report_dir/eco_before_electrical.txt]
+set cells_before [dict get [design_figures] cells]
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+free_scan_enable
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns -verbose
+free_scan_enable
+foreach pattern $hold_dont_use { set_dont_use [get_lib_cells $pattern] }
+repair_timing -hold -hold_margin $hold_margin
+foreach pattern $hold_dont_use { unset_dont_use [get_lib_cells $pattern] }
+hold_scan_enable
+
+# HOLD LEFTOVERS
+# repair_timing -hold gives up on a few endpoints (RSZ-0064), chiefly port registers clocked
+# 40 ps after the mean arrival that the port budgets count from. Each endpoint still inside the
+# hold margin gets one more RVT buffer at its data pin in every round.
+set leftover_buffers 0
+for {set round 0} {$round < $hold_rounds} {incr round} {
+    tee -quiet -variable text [list report_checks -path_delay min -scenes fast -slack_max $hold_margin \
+        -group_path_count 1000 -format end]
+    set pins {}
+    foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \(} $text] {
+        if {$slack < $hold_margin} { lappend pins [sta::find_pin $name] }
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name hold_leftover -net_name hold_leftover
+        incr leftover_buffers
+    }
+}
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+set touched 0
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} continue
+    incr touched
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+# A rerouted block can stop with DRT-1231 on a pin that has no access point on an untouched net,
+# so those nets lose their wires too and the router runs once more.
+set drc_file $report_dir/eco_drc.rpt
+set route_args [list -output_drc $drc_file -droute_end_iter 64 -verbose 1]
+if {$touched} {
+    if {[catch { tee -variable route_log [list detailed_route {*}$route_args] } message]} {
+        if {![info exists route_log]} { error $message }
+        set stuck [lsort -unique [regexp -all -inline -line {DRT-1231.*$} $route_log]]
+        set names [lsort -unique [lmap line $stuck { lindex [regexp -inline {net\s+(\S+)} $line] 1 }]]
+        set names [lsearch -all -inline -not $names ""]
+        if {![llength $names]} { error $message }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        detailed_route {*}$route_args
+    }
+}
+set markers 0
+if {$touched && [file exists $drc_file]} {
+    set handle [open $drc_file]
+    set markers [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
+    close $handle
+}
+set open_nets [unrouted_nets]
+if {$open_nets} { error "$open_nets signal nets have no wires after the ECO route" }
+
+# FILL
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# CHECKPOINT
+write_db $flow_dir/5_eco.odb
+write_def $flow_dir/5_eco.def
+
+# REPORTS
+extract_design $flow_dir/5_eco.spef
+set figures [design_figures]
+dict set figures eco_touched_nets $touched
+dict set figures eco_added_cells [expr {[dict get $figures cells] - $cells_before}]
+dict set figures router_drc_markers $markers
+dict set figures hold_buffers [count_cells {^hold\d+$}]
+dict set figures hold_leftover_buffers $leftover_buffers
+dict set figures electrical_violations_before $before_electrical
+dict set figures electrical_violations [report_electrical $report_dir/eco_electrical.txt]
+dict for {key value} $before { dict set figures before_$key $value }
+set figures [dict merge $figures [report_timing_corners eco_timing]]
+write_figures $report_dir/eco_figures.txt $figures
+if {$markers} { error "the ECO route left $markers DRC markers, listed in $drc_file" }
