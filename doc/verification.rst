@@ -25,7 +25,7 @@ Each case has three files: the reference input beats, the records and the expect
      - deviations of -768, -767, 767 and 768 on both axes with full and small clamps, the 24-bit wrap, one-pixel shifts both ways on each axis, flat fields with weight sums of 253 and 259, yaw scaling
    * - ``history``
      - 1
-     - 300 lines with steady yaw and three closing copies, so the record history fills and the fill counter saturates
+     - 300 lines with steady yaw and three closing copies, so the record history fills and the fill counter saturates, and a six-pixel step on both axes at line 200, so the older stages clamp to the kernel's ends and the outer weights reach 156 to 200
    * - ``swaths``
      - 1
      - two swaths without a reset, short and long lines, kernels that differ by zone
@@ -111,7 +111,7 @@ Figures come from ``signoff run signoff/mariner_trr.toml --only lock,design,benc
    * - mutants
      - 29 of 30 over all modules and 19 of 20 in control logic caught (bars 26 and 14), after the tests below
 
-Three mutants survived the first bench and each got a better test. Two kept the configuration's active copy loading outside the line start, which the ``config`` case now shows with a packet taken while the job of a one-beat line still runs. One stuck a bit of the trajectory read hold, which the ``history`` run now reaches by pacing its input. Two survivors are left, and both are equivalent by reasoning, not by proof:
+Four mutants survived earlier benches and each got a better test. Two kept the configuration's active copy loading outside the line start, which the ``config`` case now shows with a packet taken while the job of a one-beat line still runs. One stuck a bit of the trajectory read hold, which the ``history`` run now reaches by pacing its input. One held bit 7 of a horizontal tap-6 weight at zero, which no case reached because no kernel had an outer weight of 128 or more, and the ``history`` case now has a six-pixel step that gives such kernels. Two survivors are left, and both are equivalent by reasoning, not by proof:
 
 - Bit 7 of the line buffer's beat index, inverted. That bit is used only on odd beats (read and write addresses, the last-beat test), and the inversion changes it only on even beats.
 - Bit 7 of the trajectory fill counter's reset value. The first line after every reset starts a swath, which sets the counter to 1, so its reset value is never read.
