@@ -115,7 +115,19 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +1.4
      - 0
      - not routed
+   * - C1
+     - 4573613
+     - 803ce5f
+     - clock tree
+     - 3
+     - 55,772
+     - 53.8%
+     - -6.9
+     - -76
+     - -3.6 (FF)
+     - not routed
+     - not routed
 
-P8 is ``make place`` on the committed files, and repeats P7 exactly. ``layout.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list.
+P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``layout.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``.
