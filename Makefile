@@ -139,7 +139,7 @@ clean:
 
 # CHECKS RUN BY CI
 SIGNOFF ?= signoff run signoff/mariner_trr.toml -j 8
-.PHONY: vectors bench early ci
+.PHONY: vectors bench macro-libs early ci
 
 vectors:
 	python3 model/gen_cases.py --check
@@ -148,7 +148,66 @@ vectors:
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: | $(PLACE_STAMP)
+# Sign-off reads the macros' Liberty from these copies without internal power (DR-17).
+macro-libs:
+	python3 flow/macro_liberty.py --out $(FLOW_DIR)/lib $(MACRO_LIBS)
+
+early: macro-libs | $(PLACE_STAMP)
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-ci: vectors bench place check-floorplan check-floorplan-damaged early
+ci: vectors macro-libs bench place check-floorplan check-floorplan-damaged early
+
+# OWN CHECKS
+.PHONY: xcheck scan-sim own-checks-damaged xcheck-damaged scan-sim-damaged
+
+xcheck:
+	scripts/xcheck.sh rtl build/xcheck
+
+scan-sim: | $(PLACE_STAMP)
+	scripts/scan_shift.sh $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/scan_chains.txt build/scan-sim
+
+own-checks-damaged: xcheck-damaged scan-sim-damaged
+
+# The four-state run must fail on a copy of the RTL without the zero-forcing of
+# unwritten line buffers, and on one whose output slice has lost its reset.
+XCHECK_DAMAGE_DIR := build/xcheck/damaged
+xcheck-damaged:
+	@for damage in mask reset; do \
+	    dir=$(XCHECK_DAMAGE_DIR)/$$damage; \
+	    rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	    case $$damage in \
+	        mask) sed -i "s/held <= written\[buffer\] ? read_data\[buffer\] : 48'd0;/held <= read_data[buffer];/" $$dir/rtl/trr_line_buffer.sv ;; \
+	        reset) sed -i "s/reset_ctrl ? '0 : //" $$dir/rtl/trr_ref_egress.sv ;; \
+	    esac; \
+	    if diff -rq rtl $$dir/rtl > /dev/null; then echo "xcheck damage $$damage: the edit matched nothing"; exit 1; fi; \
+	    scripts/xcheck.sh $$dir/rtl $$dir > $$dir/check.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(after edge|XCHECK FAIL)' $$dir/check.log | head -3; \
+	    if [ $$status -eq 0 ]; then echo "xcheck damage $$damage: the check passed damaged RTL"; exit 1; fi; \
+	    grep -q '^after edge' $$dir/check.log || { echo "xcheck damage $$damage: the check failed for another reason"; exit 1; }; \
+	    echo "xcheck damage $$damage: caught"; \
+	done
+
+# The shift simulation must fail on a netlist with two scan inputs swapped, and
+# on a chain description with the wrong polarity for chain 0.
+SCAN_DAMAGE_DIR := build/scan-sim/damaged
+scan-sim-damaged: | $(PLACE_STAMP)
+	@mkdir -p $(SCAN_DAMAGE_DIR)
+	ODB_FILE=$(FLOW_DIR)/3_place.odb CHAINS_FILE=$(FLOW_DIR)/scan_chains.txt OUT_FILE=$(SCAN_DAMAGE_DIR)/swapped.odb \
+	    $(OPENROAD) -threads 1 scripts/scan_shift_damage.tcl > $(SCAN_DAMAGE_DIR)/swapped.log 2>&1 \
+	    || { tail -5 $(SCAN_DAMAGE_DIR)/swapped.log; exit 1; }
+	awk '$$1 == "chain" && $$2 == 0 { $$4 = ($$4 == "true") ? "inverted" : "true" } { print }' \
+	    $(FLOW_DIR)/scan_chains.txt > $(SCAN_DAMAGE_DIR)/polarity_chains.txt
+	@for damage in swap polarity; do \
+	    case $$damage in \
+	        swap) inputs="$(SCAN_DAMAGE_DIR)/swapped.odb $(FLOW_DIR)/scan_chains.txt"; chain=3 ;; \
+	        polarity) inputs="$(FLOW_DIR)/3_place.odb $(SCAN_DAMAGE_DIR)/polarity_chains.txt"; chain=0 ;; \
+	    esac; \
+	    scripts/scan_shift.sh $$inputs $(SCAN_DAMAGE_DIR)/$$damage > $(SCAN_DAMAGE_DIR)/$$damage.check 2>&1; \
+	    status=$$?; \
+	    grep -E "^(chain $$chain:|SCAN SHIFT FAIL)" $(SCAN_DAMAGE_DIR)/$$damage.check; \
+	    if [ $$status -eq 0 ]; then echo "scan damage $$damage: the check passed a damaged chain"; exit 1; fi; \
+	    grep -qx 'SCAN SHIFT FAIL 1 of 8 chains' $(SCAN_DAMAGE_DIR)/$$damage.check \
+	        || { echo "scan damage $$damage: the check failed for another reason"; exit 1; }; \
+	    echo "scan damage $$damage: caught"; \
+	done

@@ -8,13 +8,19 @@ gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+# Copies without internal power, so the stated macro power is not counted twice (DR-17).
+lib = { slow = "build/flow/lib/fakeram_256x64.lib", typical = "build/flow/lib/fakeram_256x64.lib", fast = "build/flow/lib/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
+# Copies without internal power, so the stated macro power is not counted twice (DR-17).
+lib = { slow = "build/flow/lib/fakeregfile_64x64.lib", typical = "build/flow/lib/fakeregfile_64x64.lib", fast = "build/flow/lib/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+# Copies without internal power, so the stated macro power is not counted twice (DR-17).
+lib = { slow = "build/flow/lib/fakeregfile_128x64.lib", typical = "build/flow/lib/fakeregfile_128x64.lib", fast = "build/flow/lib/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.v"]
 
 [[mode]]
