@@ -22,7 +22,7 @@ BAD_ADDRESS = 0x4
 READBACK_OVERFLOW = 0x8
 
 
-# FIELDS AND HELPERS
+# FIELDS AND CONVERSIONS
 def signed24(value):
     value &= MASK24
     return value - (1 << 24) if value & 0x800000 else value
