@@ -12,11 +12,11 @@ Figures from the flow are estimates: they rest on the SRAMs' typical-only timing
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, with 27 ps setup uncertainty and 5% OCV | 888 ps | WNS -38.1 ps after placement (estimate, ideal clock) | P8 | 4573613 |
+| Clock at SS, 0.63 V, 100 C, with 27 ps setup uncertainty and 5% OCV | 888 ps | WNS -38.1 ps after placement (ideal clock); -6.9 ps after the clock tree | P8; C1 | 4573613; 803ce5f |
 | Throughput, gapless neighbours | at most 272 cycles a line | 272 | bench `workload` | 4573613 |
 | Throughput, 16 idle input cycles a line | recorded | 284.38 | bench `paced` | 4573613 |
 | Placed cells | about 50,000 | 50,915 at ZONES = 3 | P8 | 4573613 |
-| Utilization of the free area | 54% on the routed database | 49.8% after placement, before clock tree and hold buffers | P8 | 4573613 |
+| Utilization of the free area | 54% on the routed database | 49.8% after placement, 53.8% after the clock tree and hold buffers | P8; C1 | 4573613; 803ce5f |
 | SLVT share | at most 28% of cells | 2.3% | P8 | 4573613 |
 | Keep-out, 20 x 20 um at 40% / 55% | no cell, no M1 to M5 shape | none | P8, `make check-floorplan` | 4573613 |
 | Pin edges | as specified | all on their edges | P8, `make check-floorplan` | 4573613 |
@@ -24,7 +24,7 @@ Figures from the flow are estimates: they rest on the SRAMs' typical-only timing
 | Scan | full scan, eight chains | 5,117 flops in chains of 639 and 640 | P8 | 4573613 |
 | Port budgets, uncertainty, derates, drivers and loads | the locked limits | `signoff --early`: sdc, constrained and exceptions pass | P8 | 4573613 |
 | Static IR drop | 2.5% per rail | not run | | |
-| Hold, both corners | no violation | not judged (ideal clocks) | | |
+| Hold, FF corner, `func` and `shift` | no violation | -3.6 ps and -5.6 ps after the clock tree, before the ECO stage | C1 | 803ce5f |
 | Sign-off | SIGNOFF PASS | not run on a routed design | | |
 
 The testbench passes all twelve runs, and the benches reach 100% of the RTL's lines and branches and catch 29 of 30 mutants over all modules and 19 of 20 in control logic (`signoff run ... --only lock,design,bench,coverage,mutants` at commit 4573613).
@@ -41,7 +41,7 @@ Closed:
 
 Open:
 
-- Clock tree, routing, GDS and the full sign-off run in both modes and at both corners.
+- Routing, the ECO stage, GDS and the full sign-off run in both modes and at both corners. The clock tree is built (run C1) with small setup and hold misses left.
 - Hold timing, utilization on the routed database (DR-08) and the outline, which is fixed at RTL freeze.
 - The four-state Icarus run (DR-15), gate-level simulation, the scan shift simulation and equivalence.
 - Static IR drop with the specification's macro powers (DR-17).
