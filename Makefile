@@ -155,7 +155,7 @@ macro-libs:
 early: macro-libs | $(PLACE_STAMP)
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-ci: vectors macro-libs bench place check-floorplan check-floorplan-damaged early
+ci: vectors macro-libs xcheck bench place check-floorplan check-floorplan-damaged early
 
 # OWN CHECKS
 .PHONY: xcheck scan-sim own-checks-damaged xcheck-damaged scan-sim-damaged
@@ -211,3 +211,13 @@ scan-sim-damaged: | $(PLACE_STAMP)
 	        || { echo "scan damage $$damage: the check failed for another reason"; exit 1; }; \
 	    echo "scan damage $$damage: caught"; \
 	done
+
+# FULL SIGN-OFF
+# The command's own verdict, with the project's own checks beside it.
+.PHONY: check-final signoff
+check-final: | $(GDS_STAMP)
+	ODB_FILE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|PASSED|FAILED)' ; \
+	    exit $${PIPESTATUS[0]}
+
+signoff: macro-libs xcheck scan-sim check-final | $(GDS_STAMP)
+	signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full

@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work, in one round,
      - Buffers not yet written are weighted 0, but 0 x X is X in four-state simulation, so output lines 0 to 2 are unknown there.
      - minor
      - The data of an unwritten buffer is forced to zero before its multiplier.
-     - four-state Icarus run (not built yet)
+     - four-state Icarus run, ``make xcheck``
    * - DR-16
      - Ready registers reset on the same edge as the registers behind them, so a transfer offered in the last cycle before that edge completes into a register being cleared.
      - minor
