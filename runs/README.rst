@@ -127,7 +127,19 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - -3.6 (FF)
      - not routed
      - not routed
+   * - R1
+     - 4573613
+     - 803ce5f
+     - global route; detailed route not finished
+     - 3
+     - 56,153
+     - 54.0% (estimate)
+     - -1.4
+     - not recorded
+     - +9.6 (FF)
+     - 0
+     - 9,260 after the first router pass
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``layout.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``.
