@@ -20,8 +20,9 @@ Figures from the flow are estimates: they rest on the SRAMs' typical-only timing
 | SLVT share | at most 28% of cells | 2.3% | P8 | 4573613 |
 | Keep-out, 20 x 20 um at 40% / 55% | no cell, no M1 to M5 shape | none | P8, `make check-floorplan` | 4573613 |
 | Pin edges | as specified | all on their edges | P8, `make check-floorplan` | 4573613 |
-| Signal layers | M1 to M7 | M7 cap set, not routed yet | P8 | 4573613 |
-| Scan | full scan, eight chains | 5,117 flops in chains of 639 and 640 | P8 | 4573613 |
+| Signal layers | M1 to M7 | global route on M1 to M7 without overflow; detailed routing not finished | R1 | 803ce5f |
+| Scan | full scan, eight chains | 5,117 flops in chains of 639 and 640; `make scan-sim` shifts every chain at 100 MHz with the recorded length and polarity | P8 | 4573613; 5a5f708 |
+| No unknown output after reset (four-state) | none | none in `make xcheck` (Icarus, registers starting unknown) | | 5a5f708 |
 | Port budgets, uncertainty, derates, drivers and loads | the locked limits | `signoff --early`: sdc, constrained and exceptions pass | P8 | 4573613 |
 | Static IR drop | 2.5% per rail | not run | | |
 | Hold, FF corner, `func` and `shift` | no violation | -3.6 ps and -5.6 ps after the clock tree, before the ECO stage | C1 | 803ce5f |
@@ -41,21 +42,24 @@ Closed:
 
 Open:
 
-- Routing, the ECO stage, GDS and the full sign-off run in both modes and at both corners. The clock tree is built (run C1) with small setup and hold misses left.
+- Detailed routing, the ECO stage, GDS and the full sign-off run in both modes and at both corners. The clock tree is built (run C1) with small setup and hold misses left, and global routing ends without overflow (run R1), but detailed routing had not converged in its first passes.
 - Hold timing, utilization on the routed database (DR-08) and the outline, which is fixed at RTL freeze.
-- The four-state Icarus run (DR-15), gate-level simulation, the scan shift simulation and equivalence.
+- Gate-level simulation of the final netlist (the synthesized netlist passes all twelve runs) and equivalence.
 - Static IR drop with the specification's macro powers (DR-17).
 - Two mutants survive; both are equivalent by reasoning (`doc/verification.rst`).
 
 ## Building and testing
 
-The test command is `make ci`. It checks that the test vectors match the reference model, runs the model's self-tests, runs `signoff run signoff/mariner_trr.toml --only lock,design,bench,coverage,mutants`, takes the block through synthesis, floorplan and placement, holds the placed design to the floorplan and scan targets (and checks that this check fails on two damaged copies), and runs `signoff run --early` on the placed database. `.ci/run` installs the Debian packages it uses and calls it.
+The test command is `make ci`. It checks that the test vectors match the reference model, runs the model's self-tests and the four-state simulation, runs `signoff run signoff/mariner_trr.toml --only lock,design,bench,coverage,mutants`, takes the block through synthesis, floorplan and placement, holds the placed design to the floorplan and scan targets (and checks that this check fails on two damaged copies), and runs `signoff run --early` on the placed database. `.ci/run` installs the Debian packages it uses and calls it.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a checkpoint under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro places and orientation, line buffer channels, scan chains and routing layers of the placed design |
 | `make bench` | the sign-off tool's function checks |
+| `make xcheck`, `make scan-sim`, `make own-checks-damaged` | the four-state simulation, the scan shift simulation, and both run on damaged copies, which must fail |
+| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the back-end stages, to the final database, netlist, parasitics and GDS |
+| `make signoff` | everything from a clean checkout to GDS, the own checks, and the sign-off command's full run |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the test vectors from the reference model |
 
 The project needs these tools, which it does not install itself: the `signoff` command (the project's sign-off, whose verdict is the only one that counts), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder; the flow creates it otherwise.
