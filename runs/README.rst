@@ -138,7 +138,7 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - not recorded
      - +9.6 (FF)
      - 0
-     - 9,260 after the first router pass
+     - 13,909, 1,690 and 1,059 after passes 0 to 2; not finished
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``layout.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list.
 
