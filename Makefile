@@ -79,38 +79,61 @@ STAGE=$(1) ODB_FILE=$(2) SPEF_FILE=$(3) MODE_SDC=constraints/shift.sdc $(OPENROA
 endef
 
 $(CTS_STAMP): | $(PLACE_STAMP)
-	@rm -f $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	@rm -f $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
 	$(call shift_report,cts,$(FLOW_DIR)/4_cts.odb,)
 	@touch $@
 
 $(ROUTE_STAMP): | $(CTS_STAMP)
-	@rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	@rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
 	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
 	$(call shift_report,route,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/5_route.spef)
 	@touch $@
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
-	@rm -f $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	@rm -f $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
 	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_eco.log 2>&1 || { tail -20 $(LOG_DIR)/5_eco.log; exit 1; }
 	$(call shift_report,eco,$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_eco.spef)
 	@touch $@
 
 $(FINISH_STAMP): | $(ECO_STAMP)
-	@rm -f $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.*
+	@rm -f $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
 	$(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_finish.log 2>&1 || { tail -20 $(LOG_DIR)/6_finish.log; exit 1; }
 	$(call shift_report,finish,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.spef)
 	python3 flow/macro_liberty.py --out $(FLOW_DIR)/lib $(MACRO_LIBS)
 	@touch $@
 
 $(GDS_STAMP): | $(FINISH_STAMP)
-	@rm -f $(STAMP_DIR)/gds.*
+	@rm -f $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/6_final.def --top $(call kit_value,set design) \
 	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(call kit_value,kit_lefs) \
 	    --gds $(call kit_value,set cell_layouts) --allow-empty '$(call kit_value,set gds_allow_empty)' \
 	    --out $(FLOW_DIR)/6_final.gds --picture $(FLOW_DIR)/reports/final.png \
 	    --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(LOG_DIR)/6_gds.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	@touch $@
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, constraints, the scan chain description, and one timing view a corner
+# (SS and FF), each written in a session of its own. The committed copies in views/ of the abstract,
+# the timing views and the scan chain description are compared with these by the sign-off's rebuilt check.
+VIEW_DIR := $(FLOW_DIR)/views
+VIEWS_HASH := $(shell { echo $(FINISH_HASH); cat flow/views.tcl; } | $(digest))
+VIEWS_STAMP := $(STAMP_DIR)/views.$(VIEWS_HASH)
+.PHONY: views
+views: $(VIEWS_STAMP)
+
+$(VIEWS_STAMP): | $(GDS_STAMP)
+	@rm -f $(STAMP_DIR)/views.*
+	@for corner in lef slow fast; do \
+	    VIEW_DIR=$(VIEW_DIR) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/7_views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/7_views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/scan_chains.txt $(VIEW_DIR)/$(call kit_value,set design).scan
+	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(call kit_value,set design).gds
+	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/$(call kit_value,set design).v
+	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/$(call kit_value,set design).spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
 	@touch $@
 
 # FLOORPLAN CHECK
@@ -163,8 +186,9 @@ ci: vectors macro-libs xcheck bench place check-floorplan check-floorplan-damage
 xcheck:
 	scripts/xcheck.sh rtl build/xcheck
 
-scan-sim: | $(PLACE_STAMP)
-	scripts/scan_shift.sh $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/scan_chains.txt build/scan-sim
+# Through every chain of the finished block, whose hold buffers and repairs lie on the chains.
+scan-sim: | $(FINISH_STAMP)
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt build/scan-sim
 
 own-checks-damaged: xcheck-damaged scan-sim-damaged
 
@@ -214,10 +238,36 @@ scan-sim-damaged: | $(PLACE_STAMP)
 
 # FULL SIGN-OFF
 # The command's own verdict, with the project's own checks beside it.
-.PHONY: check-final signoff
+.PHONY: check-final check-final-damaged signoff
 check-final: | $(GDS_STAMP)
 	ODB_FILE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|PASSED|FAILED)' ; \
 	    exit $${PIPESTATUS[0]}
 
-signoff: macro-libs xcheck scan-sim check-final | $(GDS_STAMP)
-	signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full
+# The check on the routed database must fail on a copy with a signal wire across the keep-out on M3 and up to M8.
+check-final-damaged: | $(GDS_STAMP)
+	@mkdir -p $(DAMAGE_DIR)
+	ODB_FILE=$(FLOW_DIR)/6_final.odb DAMAGE=wire OUT_FILE=$(DAMAGE_DIR)/wire.odb \
+	    $(OPENROAD) scripts/damage_floorplan.tcl > $(DAMAGE_DIR)/wire.log 2>&1 || { echo "damage wire: script failed"; exit 1; }
+	ODB_FILE=$(DAMAGE_DIR)/wire.odb $(OPENROAD) scripts/check_floorplan.tcl > $(DAMAGE_DIR)/wire.check 2>&1; \
+	    status=$$?; \
+	    grep -E '^FAIL' $(DAMAGE_DIR)/wire.check; \
+	    if [ $$status -eq 0 ]; then echo "damage wire: the check passed a damaged layout"; exit 1; fi; \
+	    grep -q '^FAIL keepout_wires: .*damage_wire M3' $(DAMAGE_DIR)/wire.check \
+	        && grep -q '^FAIL routing layers: .*1 signal nets above M7' $(DAMAGE_DIR)/wire.check \
+	        || { echo "damage wire: the check failed for another reason"; exit 1; }; \
+	    echo "damage wire: caught"
+
+# Every own check runs even when an earlier one fails; the summary lists each verdict and make fails if any did.
+OWN_CHECKS := xcheck scan-sim check-final own-checks-damaged check-final-damaged
+OWN_DIR := build/own-checks
+signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/summary.txt; status=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check 2>&1 | tee $(OWN_DIR)/$$check.log; test $${PIPESTATUS[0]} -eq 0; \
+	    then echo "PASS $$check" >> $(OWN_DIR)/summary.txt; else echo "FAIL $$check" >> $(OWN_DIR)/summary.txt; status=1; fi; \
+	done; \
+	echo "== signoff run"; \
+	signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full || status=1; \
+	echo "== own checks"; cat $(OWN_DIR)/summary.txt; \
+	exit $$status

@@ -20,6 +20,54 @@ proc overlaps {a b} {
 }
 proc layer_index {name} { return [string range $name 1 end] }
 
+# Every routed segment, via and patch of a net as {layer x0 y0 x1 y1} in microns, read op by op from its wire.
+proc wire_boxes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set layer ""
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch $op {
+            0 - 1 - 2 - 3 {
+                # PATH, JUNCTION, SHORT, VWIRE: a new path starts on this layer
+                set layer [[$decoder getLayer] getName]
+                set previous {}
+            }
+            4 - 5 {
+                # POINT, POINT_EXT
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $previous]} {
+                    lassign $previous x0 y0
+                    lassign $point x1 y1
+                    lappend boxes [list $layer [expr {min($x0, $x1) / $::dbu}] [expr {min($y0, $y1) / $::dbu}] \
+                        [expr {max($x0, $x1) / $::dbu}] [expr {max($y0, $y1) / $::dbu}]]
+                }
+                set previous $point
+            }
+            6 - 7 {
+                # VIA, TECH_VIA: both metals at the current point; the path goes on from the via's other layer
+                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                lassign $previous x y
+                foreach via_layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                    lappend boxes [list [$via_layer getName] [expr {$x / $::dbu}] [expr {$y / $::dbu}] [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+                }
+                set layer [[$decoder getLayer] getName]
+            }
+            8 {
+                # RECT: a patch relative to the current point
+                lassign $previous x y
+                lassign [$decoder getRect] dx0 dy0 dx1 dy1
+                lappend boxes [list $layer [expr {($x + $dx0) / $::dbu}] [expr {($y + $dy0) / $::dbu}] \
+                    [expr {($x + $dx1) / $::dbu}] [expr {($y + $dy1) / $::dbu}]]
+            }
+        }
+    }
+    return $boxes
+}
+
 # OUTLINE
 lassign [microns [$block getDieArea]] die_left die_bottom die_right die_top
 set width [expr {$die_right - $die_left}]
@@ -32,6 +80,9 @@ set figures [design_figures]
 set utilization [dict get $figures utilization_pct]
 result utilization [expr {$utilization <= $utilization_target && $utilization >= $utilization_floor}] \
     "$utilization% of [dict get $figures free_area_um2] um2 (placed, from $utilization_floor to $utilization_target)"
+# DR-18: the planned size is about 50,000 placed cells; a fifth either way is taken as "about".
+set cells [dict get $figures cells]
+result "cell count" [expr {$cells >= 40000 && $cells <= 60000}] "$cells standard cells without taps and fill, planned about 50,000"
 result slvt [expr {[dict get $figures slvt_pct] <= $slvt_max_pct}] "[dict get $figures slvt_pct]% of [dict get $figures cells] cells"
 
 # KEEP-OUT
@@ -45,6 +96,7 @@ foreach inst [$block getInsts] {
 result keepout_cells [expr {![llength $inside]}] "[llength $inside] instances in [format {%.1f %.1f %.1f %.1f} {*}$keepout] [lrange $inside 0 4]"
 
 set shapes {}
+set high_nets {}
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach shape [$wire getWires] {
@@ -59,8 +111,13 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [microns [$wire getBBox]] $keepout]} { lappend shapes "[$net getName] routed" }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    # Signal wires are read once here, for the keep-out and for the routing layers below.
+    foreach box [wire_boxes $net] {
+        set layer [lindex $box 0]
+        if {[regexp {^M[1-5]$} $layer] && [overlaps [lrange $box 1 4] $keepout]} { lappend shapes "[$net getName] $layer" }
+        if {[regexp {^M(\d+)$} $layer -> level] && $level > 7} { dict set high_nets [$net getName] 1 }
+    }
 }
 result keepout_wires [expr {![llength $shapes]}] "[llength $shapes] supply or signal shapes on M1-M5 [lrange [lsort -unique $shapes] 0 4]"
 
@@ -244,18 +301,7 @@ result "scan chains" [expr {$balanced && $unchained == 0 && [llength $lengths] =
 
 # ROUTING LAYERS
 set tops [list [lindex $signal_layers end] [lindex $clock_layers end] [dict get $pin_layers horizontal] [dict get $pin_layers vertical]]
-set high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != 8} {
-        set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [regexp {^M(\d+)$} [$layer getName] -> level] && $level > 7} { lappend high [$net getName]; break }
-    }
-}
+set high [dict keys $high_nets]
 set capped [expr {[tcl::mathfunc::max {*}[lmap layer $tops { layer_index $layer }]] <= 7}]
 result "routing layers" [expr {$capped && ![llength $high]}] "settings top layers {$tops}, [llength $high] signal nets above M7"
 

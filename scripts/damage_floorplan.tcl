@@ -24,5 +24,23 @@ switch $::env(DAMAGE) {
         place_pin -pin_name {s_ref_tdata[0]} -layer [dict get $pin_layers horizontal] \
             -location [list $die_width [expr {$die_height / 2 + 3}]] -pin_size {0.4 0.048} -force_to_die_boundary
     }
+    wire {
+        # A signal wire on M3 across the keep-out, going on up to M8.
+        set tech [ord::get_db_tech]
+        set net [odb::dbNet_create $block damage_wire]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        set x0 [expr {round(($die_width * [lindex $keepout_center 0] - $keepout_size) * $dbu)}]
+        set x1 [expr {round(($die_width * [lindex $keepout_center 0] + $keepout_size) * $dbu)}]
+        set y [expr {round($die_height * [lindex $keepout_center 1] * $dbu)}]
+        $encoder newPath [$tech findLayer M3] ROUTED
+        $encoder addPoint $x0 $y
+        $encoder addPoint $x1 $y
+        $encoder newPath [$tech findLayer M8] ROUTED
+        $encoder addPoint $x1 $y
+        $encoder addPoint $x1 [expr {$y + 10 * $dbu}]
+        $encoder end
+        puts "added [$net getName]"
+    }
 }
 write_db $::env(OUT_FILE)
