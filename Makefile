@@ -258,6 +258,7 @@ check-final-damaged: | $(GDS_STAMP)
 	    echo "damage wire: caught"
 
 # Every own check runs even when an earlier one fails; the summary lists each verdict and make fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS := xcheck scan-sim check-final own-checks-damaged check-final-damaged
 OWN_DIR := build/own-checks
 signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
@@ -268,6 +269,6 @@ signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
 	    then echo "PASS $$check" >> $(OWN_DIR)/summary.txt; else echo "FAIL $$check" >> $(OWN_DIR)/summary.txt; status=1; fi; \
 	done; \
 	echo "== signoff run"; \
-	signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	echo "== own checks"; cat $(OWN_DIR)/summary.txt; \
 	exit $$status

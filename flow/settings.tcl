@@ -80,8 +80,9 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # At global route a full setup repair of 322 failing endpoints took 17 minutes (WNS -151 to -103 ps)
 # on a placement 112 ps short of the clock, so on routed wires only the worst tenth are repaired.
 set route_repair_tns 10                          ;# percent of failing endpoints
-# Plain fillers only, because decap placed after routing can break spacing to the wires.
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, because decap placed after routing can break spacing to the wires. Each Vt
+# has its own implant layer, and a gap beside RVT cells takes RVT fill (DPL-0050 with LVT fill alone).
+set filler_masters [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ECO
 set hold_buffer BUFx2_ASAP7_75t_R
