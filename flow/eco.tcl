@@ -36,6 +36,30 @@ set before [report_timing_corners eco_before]
 set before_electrical [report_electrical $report_dir/eco_before_electrical.txt]
 set cells_before [dict get [design_figures] cells]
 
+# PINS INSIDE THE DIE
+# The floorplan centred clk, rst_n and scan_en on the south edge, so half of each pin lay outside the die.
+# Each pin that crosses the die's edge moves inward by its overshoot, keeping its size and layer, and its
+# net is routed again.
+set die [$block getDieArea]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set moved_nets {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set dx [expr {max(0, [$die xMin] - [$box xMin]) - max(0, [$box xMax] - [$die xMax])}]
+            set dy [expr {max(0, [$die yMin] - [$box yMin]) - max(0, [$box yMax] - [$die yMax])}]
+            if {$dx == 0 && $dy == 0} continue
+            set center [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $dx / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + $dy / $dbu}]]
+            set size [list [expr {[$box getDX] / $dbu}] [expr {[$box getDY] / $dbu}]]
+            set layer [[$box getTechLayer] getName]
+            puts "pin [$bterm getName] moves by [expr {$dx / $dbu}] [expr {$dy / $dbu}] um to $center on $layer"
+            place_pin -pin_name [$bterm getName] -layer $layer -location $center -pin_size $size
+            dict set moved_nets [[$bterm getNet] getName] 1
+            break
+        }
+    }
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
@@ -89,7 +113,7 @@ check_placement -verbose
 set touched 0
 foreach net [signal_nets] {
     set name [$net getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} continue
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net] && ![dict exists $moved_nets $name]} continue
     incr touched
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
