@@ -86,6 +86,7 @@ set filler_masters [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILL
 
 # ECO
 set hold_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R                ;# the specification's outside driver
 set hold_rounds 6                                ;# buffers added at most to one endpoint after repair
 
 # FINISH
