@@ -1,5 +1,7 @@
 include = "signoff/mariner_trr.limits.toml"
 design = "design.json"
+# At about 56,000 cells with fill, the gate-level, power and deck runs take several times a small block's time.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
