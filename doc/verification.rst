@@ -122,6 +122,7 @@ Own checks
 - ``model/test_model.py``: 16 hand-worked values from the specification. A copy of the model without the yaw rounding, and one with the vertical taps reversed, each failed it.
 - ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
 - ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
+- The same script on the final database (``make check-final``) holds the specification's targets that the sign-off tool does not measure: utilization by the specification's formula (DR-08), the placed-cell count against the planned 50,000 within a fifth (DR-18), SLVT at most 28% of cells, no cell and no M1 to M5 shape of any net in the keep-out (signal wires read segment by segment, via by via and patch by patch from each net's wire), pins on their edges and on M4 or M5, the scan chains, and no signal wire above M7. ``make check-final-damaged`` runs it on a copy of the final database with an added signal wire across the keep-out on M3 that goes on up to M8, and passes only if both the keep-out and the layer items fail. An earlier version of the layer item stopped reading a wire at its first patch; it had never run on a routed database.
 - The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
 
 Four-state and scan shift simulations
@@ -129,7 +130,7 @@ Four-state and scan shift simulations
 
 ``make xcheck`` runs ``tb/mariner_trr_xcheck_tb.sv`` in Icarus with every register starting unknown and a behavioural stand-in for the kit's clock gate written under ``build/``. After a four-cycle reset it sends the workload case's configuration, first ten lines and records, and checks that no control output is unknown from edge r + 3 on and that ``m_ref_tdata`` has no unknown bit while ``m_ref_tvalid`` is high (DR-15). All 1,792 beats of the seven output lines match the model, and the reset edges agree with the specification's table. ``make xcheck-damaged`` shows it failing on a copy without the zero-forcing of unwritten line buffers (768 beats of lines 0 to 2 carry unknown data) and on a copy whose output slice has lost its reset.
 
-``make scan-sim`` writes a netlist of the placed database, shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
+``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
 
 Not yet built or run
 --------------------
