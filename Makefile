@@ -257,18 +257,21 @@ check-final-damaged: | $(GDS_STAMP)
 	        || { echo "damage wire: the check failed for another reason"; exit 1; }; \
 	    echo "damage wire: caught"
 
-# Every own check runs even when an earlier one fails; the summary lists each verdict and make fails if any did.
+# The sign-off command runs in the background while the own checks run one after another; each own
+# check runs even when an earlier one fails. The summary lists every verdict, and make fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS := xcheck scan-sim check-final own-checks-damaged check-final-damaged
 OWN_DIR := build/own-checks
 signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
-	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/summary.txt; status=0; \
+	@mkdir -p $(OWN_DIR) build/signoff; rm -f $(OWN_DIR)/summary.txt; status=0; \
+	signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full $(SIGNOFF_FLAGS) > build/signoff/full.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    if $(MAKE) --no-print-directory $$check 2>&1 | tee $(OWN_DIR)/$$check.log; test $${PIPESTATUS[0]} -eq 0; \
 	    then echo "PASS $$check" >> $(OWN_DIR)/summary.txt; else echo "FAIL $$check" >> $(OWN_DIR)/summary.txt; status=1; fi; \
 	done; \
-	echo "== signoff run"; \
-	signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	wait $$signoff_pid || status=1; \
+	echo "== signoff run"; cat build/signoff/full.log; \
 	echo "== own checks"; cat $(OWN_DIR)/summary.txt; \
 	exit $$status
