@@ -59,7 +59,10 @@ The test command is `make ci`. It checks that the test vectors match the referen
 | `make bench` | the sign-off tool's function checks |
 | `make xcheck`, `make scan-sim`, `make own-checks-damaged` | the four-state simulation, the scan shift simulation, and both run on damaged copies, which must fail |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the back-end stages, to the final database, netlist, parasitics and GDS |
-| `make signoff` | everything from a clean checkout to GDS, the own checks, and the sign-off command's full run |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, abstract, Liberty at SS and FF (one session a corner), netlist, SPEF, SDC and the scan chain description (`doc/integration.rst`) |
+| `make check-final`, `make check-final-damaged` | the specification's targets that the sign-off command does not measure, on the final database, and the same check on a damaged copy, which must fail |
+| `make signoff` | everything from a clean checkout to the hand-off views, then the sign-off command's full run beside the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `scripts/freeze_outline.tcl` | the 1.4:1 outline that puts a database's standard-cell area at 54% of the free core |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the test vectors from the reference model |
 
 The project needs these tools, which it does not install itself: the `signoff` command (the project's sign-off, whose verdict is the only one that counts), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder; the flow creates it otherwise.
@@ -70,4 +73,6 @@ The project needs these tools, which it does not install itself: the `signoff` c
 - `doc/interface.rst`: ports, handshakes, reset at the ports, and what happens where requests meet.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/verification.rst`: the test plan, the vector cases and the results.
+- `doc/integration.rst`: the hand-off views and what a top level needs to know.
+- `views/`: the committed abstract, timing views and scan chain description of the recorded run.
 - `runs/`: the table of flow runs and a record of each run that decided something.
