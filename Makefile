@@ -50,7 +50,10 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 # BACK-END STAGES
 CTS_HASH := $(shell { echo $(PLACE_HASH); $(call settings,CTS); cat flow/corners.tcl flow/cts.tcl flow/report.tcl constraints/shift.sdc; } | $(digest))
 ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/route.tcl; } | $(digest))
-ECO_HASH := $(shell { echo $(ROUTE_HASH); $(call settings,ECO); cat flow/eco.tcl; } | $(digest))
+# ECO=skip passes the routed database on unchanged, for a sign-off of the routing stage's result when the
+# ECO stage cannot finish; its hash differs, so a later build with the ECO redoes every stage after it.
+ECO ?= run
+ECO_HASH := $(shell { echo $(ROUTE_HASH) $(ECO); $(call settings,ECO); cat flow/eco.tcl; } | $(digest))
 FINISH_HASH := $(shell { echo $(ECO_HASH); $(call settings,FINISH); cat flow/finish.tcl flow/macro_liberty.py; } | $(digest))
 GDS_HASH := $(shell { echo $(FINISH_HASH); cat flow/gds.py; } | $(digest))
 
@@ -92,8 +95,15 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	@rm -f $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
+ifeq ($(ECO),skip)
+	@echo "ECO=skip: the routed database goes on to the finish stage unchanged"
+	cp $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_eco.odb
+	cp $(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_eco.def
+	cp $(FLOW_DIR)/5_route.spef $(FLOW_DIR)/5_eco.spef
+else
 	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/5_eco.log 2>&1 || { tail -20 $(LOG_DIR)/5_eco.log; exit 1; }
 	$(call shift_report,eco,$(FLOW_DIR)/5_eco.odb,$(FLOW_DIR)/5_eco.spef)
+endif
 	@touch $@
 
 $(FINISH_STAMP): | $(ECO_STAMP)

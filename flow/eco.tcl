@@ -167,8 +167,15 @@ if {$touched} {
     if {[catch { tee -variable route_log [list detailed_route {*}$route_args] } message]} {
         if {![info exists route_log]} { set route_log "" }
         set stuck [lsort -unique [regexp -all -inline -line {DRT-1231.*$} "$route_log\n$message"]]
-        set names [lsort -unique [lmap line $stuck { lindex [regexp -inline {net\s+(\S+)} $line] 1 }]]
-        set names [lsearch -all -inline -not $names ""]
+        # The message names a pin ("Pin INST/PIN does not have access point"); its net loses its wires.
+        set names {}
+        foreach line $stuck {
+            if {![regexp {Pin\s+(\S+)\s+does not have access point} $line -> pin_name]} continue
+            set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+            if {$iterm eq "NULL"} { set iterm [$block findITerm $pin_name] }
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+        }
+        set names [lsort -unique $names]
         if {![llength $names]} { error $message }
         foreach name $names {
             set net [$block findNet $name]
