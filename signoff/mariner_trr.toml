@@ -38,3 +38,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in placement; the RTL declares the ports and ties scan_out low"
+
+# Hand-off views committed in views/ against those that make views has just built.
+[[rebuilt]]
+committed = "views/mariner_trr.lef"
+built = "build/flow/views/mariner_trr.lef"
+
+[[rebuilt]]
+committed = "views/mariner_trr_*.lib"
+built = "build/flow/views/mariner_trr_*.lib"
+
+[[rebuilt]]
+committed = "views/mariner_trr.scan"
+built = "build/flow/views/mariner_trr.scan"
