@@ -146,6 +146,12 @@ $(VIEWS_STAMP): | $(GDS_STAMP)
 	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
 	@touch $@
 
+# LAYOUT PICTURE
+# runs/layout.png is a copy of this picture of the recorded run's GDS.
+.PHONY: picture
+picture: | $(GDS_STAMP)
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/layout.png
+
 # FLOORPLAN CHECK
 check-floorplan: | $(PLACE_STAMP)
 	ODB_FILE=$(FLOW_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|PASSED|FAILED)' ; \

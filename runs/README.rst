@@ -140,6 +140,6 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - 0
      - 13,909, 1,690 and 1,059 after passes 0 to 2; not finished
 
-P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``layout.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list.
+P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F1 layout (M2 to M7), drawn by ``flow/layout_picture.py`` (``make picture``).
 
 Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``.
