@@ -146,6 +146,28 @@ $(VIEWS_STAMP): | $(GDS_STAMP)
 	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
 	@touch $@
 
+# KEEP-OUT ON THE GDS
+# Every M1 to M5 and V1 to V4 shape of the streamed layout, the router's patches included, against the
+# keep-out box; the damaged copy has one M3 box at the keep-out's centre and must fail.
+KEEPOUT_ARGS = $(call kit_value,set design) $(call kit_value,set die_width) $(call kit_value,set die_height) \
+    $(call kit_value,set keepout_size) $(call kit_value,set keepout_center)
+.PHONY: check-keepout-gds check-keepout-gds-damaged
+check-keepout-gds: | $(GDS_STAMP)
+	$(PYTHON_EXE) scripts/check_keepout_gds.py $(FLOW_DIR)/6_final.gds $(KEEPOUT_ARGS)
+
+check-keepout-gds-damaged: | $(GDS_STAMP)
+	@mkdir -p $(DAMAGE_DIR)
+	@set -- $(KEEPOUT_ARGS); \
+	    $(PYTHON_EXE) scripts/damage_gds.py $(FLOW_DIR)/6_final.gds $$1 $$(awk "BEGIN { print $$2 * $$5 }") $$(awk "BEGIN { print $$3 * $$6 }") \
+	        $(DAMAGE_DIR)/keepout.gds > $(DAMAGE_DIR)/keepout.log 2>&1 || { cat $(DAMAGE_DIR)/keepout.log; exit 1; }
+	@$(PYTHON_EXE) scripts/check_keepout_gds.py $(DAMAGE_DIR)/keepout.gds $(KEEPOUT_ARGS) > $(DAMAGE_DIR)/keepout.check 2>&1; \
+	    status=$$?; \
+	    grep -E '^(M3|KEEPOUT)' $(DAMAGE_DIR)/keepout.check; \
+	    if [ $$status -eq 0 ]; then echo "damage keepout: the check passed a damaged GDS"; exit 1; fi; \
+	    grep -q '^M3: 1 shapes in the keep-out' $(DAMAGE_DIR)/keepout.check \
+	        || { echo "damage keepout: the check failed for another reason"; exit 1; }; \
+	    echo "damage keepout: caught"
+
 # LAYOUT PICTURE
 # runs/layout.png is a copy of this picture of the recorded run's GDS.
 .PHONY: picture
@@ -276,7 +298,7 @@ check-final-damaged: | $(GDS_STAMP)
 # The sign-off command runs in the background while the own checks run one after another; each own
 # check runs even when an earlier one fails. The summary lists every verdict, and make fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS := xcheck scan-sim check-final own-checks-damaged check-final-damaged
+OWN_CHECKS := xcheck scan-sim check-final check-keepout-gds own-checks-damaged check-final-damaged check-keepout-gds-damaged
 OWN_DIR := build/own-checks
 signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
 	@mkdir -p $(OWN_DIR) build/signoff; rm -f $(OWN_DIR)/summary.txt; status=0; \

@@ -57,11 +57,9 @@ proc wire_boxes {net} {
                 set layer [[$decoder getLayer] getName]
             }
             8 {
-                # RECT: a patch relative to the current point
-                lassign $previous x y
-                lassign [$decoder getRect] dx0 dy0 dx1 dy1
-                lappend boxes [list $layer [expr {($x + $dx0) / $::dbu}] [expr {($y + $dy0) / $::dbu}] \
-                    [expr {($x + $dx1) / $::dbu}] [expr {($y + $dy1) / $::dbu}]]
+                # RECT: a patch beside the current point. The Tcl interface cannot return its offsets,
+                # so patches are left out here; scripts/check_keepout_gds.py judges every shape of
+                # the GDS in the keep-out, patches included.
             }
         }
     }
