@@ -132,7 +132,14 @@ Four-state and scan shift simulations
 
 ``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
 
-Not yet built or run
---------------------
+Full sign-off run
+-----------------
 
-- Gate-level simulation and equivalence, which need the final netlist.
+Run F1 (``runs/f1_signoff.rst``, sign-off at commit e046175) ran every check on the routed database of a clean clone. The bench passed all twelve runs on the RTL and on both netlists (gatesim, 24 of 24, from random starts and from all ones), coverage stayed at 100% of lines and branches, mutants at 29 of 30 and 19 of 20, and the final netlist was proved equal to the synthesized one with ``scan_en`` at 0. The ``rtl`` check, which compares the final netlist with the RTL register by register, found 4 RTL registers without a partner, removed by synthesis: ``readback_data[31]`` of the configuration unit, which only ever loads 1, and ``yaw_sum[24]`` of each along-scan splat unit. The 11 registers whose next state it could not match all depend on them. The bench and gatesim pass with them, so they change no output that the runs observe; the RTL is to drop these bits before freeze, and the item stands in ``signoff/pending`` until then.
+
+The own checks of the same build: ``make xcheck`` and ``make scan-sim`` (on the final netlist: eight chains, 896 shift cycles at 10 ns) passed, as did their damaged copies. The floorplan check on the final database stopped at the first router patch, which its Tcl interface could not read; it now leaves patches to ``scripts/check_keepout_gds.py``, which reads every M1 to M5 and V1 to V4 shape of the streamed GDS and is seen to fail on a copy with one M3 box in the keep-out. Utilization on the routed database is 54.08%, a miss listed in ``signoff/pending``.
+
+Not yet run
+-----------
+
+- The ECO stage to its end (run E1 stopped with DRT-1231), and so a sign-off of a database with a buffer at every port and the ECO's hold margin.

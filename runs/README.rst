@@ -139,7 +139,57 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +9.6 (FF)
      - 0
      - 13,909, 1,690 and 1,059 after passes 0 to 2; not finished
+   * - R2
+     - 4573613
+     - 803ce5f
+     - detailed route to 0 markers, then stopped in fill (DPL-0050); no database written
+     - 3
+     - 56,153
+     - 54.1% (estimate)
+     - -1.4 (global route)
+     - not recorded
+     - +9.6 (FF, global route)
+     - 0
+     - 0 after 7 passes
+   * - R3
+     - 4573613
+     - a434366
+     - routing in the clean clone of F1, extracted
+     - 3
+     - 56,153
+     - 54.08%
+     - +13.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+   * - E1
+     - 4573613
+     - dad7e88
+     - ECO on R3: 42 port buffers, 91 hold buffers; stopped with DRT-1231 in its third routing pass
+     - 3
+     - 56,286 (not written)
+     -
+     -
+     -
+     -
+     -
+     - 724 after pass 1
+   * - F1
+     - 4573613
+     - e046175
+     - full sign-off of R3 with ``ECO=skip``: SIGNOFF FAIL on ``rtl`` and ``electrical``, both pending
+     - 3
+     - 56,153
+     - 54.08%
+     - +13.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F1 layout (M2 to M7), drawn by ``flow/layout_picture.py`` (``make picture``).
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``.
+From R3 on, timing is from extracted parasitics; the F1 figures are the sign-off command's (``signoff.csv``), the others OpenROAD's.
+
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``.
