@@ -2,51 +2,56 @@
 
 Mariner-TRR is the trajectory-synchronized TDI reference renderer of one sensor tap of a photomask inspector's image ASIC. It takes the 12-bit reference image of a 512-pixel tap as lines on an AXI4-Stream input, builds a 7 x 7 separable smear kernel for every line from the last 256 interferometer records of the stage, and sends the smeared reference to the comparator. It is one flat ASAP7 block on one clock at 1.125 GHz (888 ps, closed at SS, 0.63 V, 100 C), with eight SRAM macros.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-*Placed layout of run P8 (commit 4573613): blue cells are flops, grey cells logic. The line buffers stand in two rows on the west, the keep-out (red) at 40% of the width and 55% of the height, and the trajectory SRAM and kernel queue east of it. The picture is drawn by `flow/picture.py`.*
+*Routed layout of run F1, layers M2 to M7 (M2 grey, M3 blue, M4 green, M5 orange, M6 red, M7 violet), drawn by `flow/layout_picture.py` from the GDS. The six line buffers stand in two rows on the west, the trajectory SRAM and the kernel queue east of the keep-out, which is free of M1 to M5 and crossed only on M6 and M7.*
+
+**Status: not signed off.** The first full sign-off, run F1 on the routed database of a clean clone, ended SIGNOFF FAIL on two checks; run again with those items in `signoff/pending` (with the own utilization miss), it ends SIGNOFF OPEN: 27 checks pass, and `rtl` and `electrical` are open. The ECO stage that adds the missing port buffers stopped in its router and is fixed but not yet rerun. The RTL freeze is proposed below, with two RTL changes still to make.
 
 ## Targets and results
 
-Figures from the flow are estimates: they rest on the SRAMs' typical-only timing views and, before routing, on estimated parasitics and ideal clocks. Only the sign-off tool's verdict on the routed design counts as signed off, and that run has not been made yet.
+Figures from the sign-off command are marked F1 (`make signoff ECO=skip`, see `runs/f1_signoff.rst`; sign-off at commit e046175, and again with the pending list and the own checks at 204668d). Timing, power and IR figures rest on the SRAMs' typical-only views and stated powers, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, with 27 ps setup uncertainty and 5% OCV | 888 ps | WNS -38.1 ps after placement (ideal clock); -6.9 ps after the clock tree | P8; C1 | 4573613; 803ce5f |
-| Throughput, gapless neighbours | at most 272 cycles a line | 272 | bench `workload` | 4573613 |
-| Throughput, 16 idle input cycles a line | recorded | 284.38 | bench `paced` | 4573613 |
-| Placed cells | about 50,000 | 50,915 at ZONES = 3 | P8 | 4573613 |
-| Utilization of the free area | 54% on the routed database | 49.8% after placement, 53.8% after the clock tree and hold buffers | P8; C1 | 4573613; 803ce5f |
-| SLVT share | at most 28% of cells | 2.3% | P8 | 4573613 |
-| Keep-out, 20 x 20 um at 40% / 55% | no cell, no M1 to M5 shape | none | P8, `make check-floorplan` | 4573613 |
-| Pin edges | as specified | all on their edges | P8, `make check-floorplan` | 4573613 |
-| Signal layers | M1 to M7 | global route on M1 to M7 without overflow; detailed routing not finished | R1 | 803ce5f |
-| Scan | full scan, eight chains | 5,117 flops in chains of 639 and 640; `make scan-sim` shifts every chain at 100 MHz with the recorded length and polarity | P8 | 4573613; 5a5f708 |
-| No unknown output after reset (four-state) | none | none in `make xcheck` (Icarus, registers starting unknown) | | 5a5f708 |
-| Port budgets, uncertainty, derates, drivers and loads | the locked limits | `signoff --early`: sdc, constrained and exceptions pass | P8 | 4573613 |
-| Static IR drop | 2.5% per rail | not run | | |
-| Hold, FF corner, `func` and `shift` | no violation | -3.6 ps and -5.6 ps after the clock tree, before the ECO stage | C1 | 803ce5f |
-| Sign-off | SIGNOFF PASS | not run on a routed design | | |
-
-The testbench passes all twelve runs, and the benches reach 100% of the RTL's lines and branches and catch 29 of 30 mutants over all modules and 19 of 20 in control logic (`signoff run ... --only lock,design,bench,coverage,mutants` at commit 4573613).
+| Clock at SS, 0.63 V, 100 C, 27 ps setup uncertainty, 5% OCV | 888 ps | setup slack +13.2 ps (`func`, SS), sign-off `slack` passes in both modes at SS, TT and FF | F1 | e046175 |
+| Hold, 8 ps uncertainty | no violation | +3.8 ps at FF in `func` and `shift` | F1 | e046175 |
+| Throughput, gapless neighbours | at most 272 cycles a line | 272 (goal passes) | F1 | e046175 |
+| Throughput, 16 idle input cycles a line | recorded | 284.38 | F1 | e046175 |
+| Port budgets, uncertainty, derates, drivers, loads | the locked limits | `sdc`, `constrained`, `exceptions` pass; port-register skew 31.4 ps, `clocks` passes | F1 | e046175 |
+| Placed cells | about 50,000 | 56,153 (synthesis 47,709) | F1 | e046175 |
+| Utilization of the free area | 54% | **54.08%** on the routed database: miss, pending; the outline is sized at RTL freeze | F1 | e046175 |
+| SLVT share | at most 28% of cells | 8.17% | F1 | e046175 |
+| Keep-out, 20 x 20 um at 40% / 55% | no cell, no M1 to M5 route | no cell; no M1 to M5 or V1 to V4 shape in the GDS (`make check-keepout-gds`) | F1 | 204668d |
+| Pin edges | as specified | all on their edges and on M4 or M5 | F1 | 204668d |
+| Signal layers | M1 to M7 | none above M7 (`routing` passes with top layer M7) | F1 | e046175 |
+| Static IR drop, 2.5 mW per two-port macro, 3 mW for the 256x64 | 2.5% per rail | 1.56% (10.9 mV) | F1 | e046175 |
+| Power on the workload run | recorded | 39.1 mW, of which macros 21.6 mW | F1 | e046175 |
+| DRC and LVS | clean | kit deck 0 violations; `lvs` passes (no device extraction on ASAP7) | F1 | e046175 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's, a buffer at each port | **3 inputs without a buffer** (m_ref_tready, s_ref_tvalid, traj_valid): miss, pending | F1 | e046175 |
+| Final netlist against the RTL | equal | **11 of 5,153 registers differ**, through 4 RTL registers that synthesis removed: miss, pending | F1 | e046175 |
+| Equivalence, synthesized to final netlist | proved | `equiv` passes (with `scan_en` = 0) | F1 | e046175 |
+| Scan | full scan, eight chains, 100 MHz | 5,117 flops in chains of 640 and 639; `make scan-sim` shifts every chain of the final netlist with the described length and polarity | F1 | e046175 |
+| No unknown output after reset (four-state) | none | none (`make xcheck`) | F1 | e046175 |
+| Bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 runs pass on RTL and both netlists; 100% lines and branches; 29 of 30 and 19 of 20 | F1 | e046175 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `rtl` and `electrical` open; own checks pass but utilization | F1 | 204668d |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface note, review table (DR-01 to DR-22) and reference model, with the test vectors generated from the model.
-- RTL of every unit of the plan at full size, with the eight macros at their real size behind wrappers and own models for the two regfiles.
-- The top-level testbench with twelve runs, each checked beat for beat against the model, and mutant tests for the survivors of the first run.
-- Constraints for `func` and `shift`, and the flow through synthesis, floorplan, scan stitching and placement, with ZONES set to 3 (runs P5 to P7).
-- Placed timing within 5% of the period at SS.
+- Specification, interface and integration notes, review table (DR-01 to DR-22) and reference model, with the test vectors generated from the model.
+- RTL of every unit at full size, with the eight macros behind wrappers; the testbench with twelve runs, checked beat for beat against the model; coverage in CI.
+- The whole flow from synthesis to GDS and the hand-off views, driven by make with content-hash stages, rebuilt from a clean clone (F1).
+- Timing in both modes at both corners with extracted parasitics, clocks, IR drop, power, routing, DRC and LVS pass in the sign-off run.
 
 Open:
 
-- Detailed routing, the ECO stage, GDS and the full sign-off run in both modes and at both corners. The clock tree is built (run C1) with small setup and hold misses left, and global routing ends without overflow (run R1), but detailed routing had not converged in its first passes.
-- Hold timing, utilization on the routed database (DR-08) and the outline, which is fixed at RTL freeze.
-- Gate-level simulation of the final netlist (the synthesized netlist passes all twelve runs) and equivalence.
-- Static IR drop with the specification's macro powers (DR-17).
-- Two mutants survive; both are equivalent by reasoning (`doc/verification.rst`).
+- `electrical`: three input ports have no buffer of their own. The ECO stage adds them, but its first run (E1) stopped with DRT-1231; the fix is committed and has not run to its end.
+- `rtl`: `readback_data[31]` (only ever loads 1) and `yaw_sum[24]` of the three along-scan splat units are removed by synthesis, so 11 registers cannot be matched. The RTL is to drop these bits, which changes no function and no area.
+- Utilization is 54.08% on the 163 x 116 um first estimate. The proposed outline at RTL freeze is 163.1 x 116.5 um (53.7% on the F1 area; a scratch floorplan confirmed it), to be fixed after the two RTL changes above.
+- The floorplan script stops with PSM-0069 for some outlines (116.4 and 116.9 um high in trials), where the keep-out's edge cuts a row near its boundary.
+- Routing takes about 95 minutes on 8 threads and each ECO routing pass nearly as long as a full one.
 
 ## Building and testing
 
