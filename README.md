@@ -42,14 +42,14 @@ Closed:
 
 - Specification, interface and integration notes, review table (DR-01 to DR-22) and reference model, with the test vectors generated from the model.
 - RTL of every unit at full size, with the eight macros behind wrappers; the testbench with twelve runs, checked beat for beat against the model; coverage in CI.
-- The whole flow from synthesis to GDS and the hand-off views, driven by make with content-hash stages, rebuilt from a clean clone (F1).
+- The whole flow from synthesis to GDS and the hand-off views, driven by make with content-hash stages, rebuilt from a clean clone (F1, with the ECO stage skipped).
 - Timing in both modes at both corners with extracted parasitics, clocks, IR drop, power, routing, DRC and LVS pass in the sign-off run.
 
 Open:
 
 - `electrical`: three input ports have no buffer of their own. The ECO stage adds them, but its first run (E1) stopped with DRT-1231; the fix is committed and has not run to its end.
 - `rtl`: `readback_data[31]` (only ever loads 1) and `yaw_sum[24]` of the three along-scan splat units are removed by synthesis, so 11 registers cannot be matched. The RTL is to drop these bits, which changes no function and no area.
-- Utilization is 54.08% on the 163 x 116 um first estimate. The proposed outline at RTL freeze is 163.1 x 116.5 um (53.7% on the F1 area; a scratch floorplan confirmed it), to be fixed after the two RTL changes above.
+- Utilization is 54.08% on the 163 x 116 um first estimate. The proposed outline at RTL freeze is 163.1 x 116.5 um (a scratch floorplan of it leaves 13,583.2 um2 free, 53.7% on the F1 area), to be fixed after the two RTL changes above.
 - The floorplan script stops with PSM-0069 for some outlines (116.4 and 116.9 um high in trials), where the keep-out's edge cuts a row near its boundary.
 - Routing takes about 95 minutes on 8 threads and each ECO routing pass nearly as long as a full one.
 
@@ -66,7 +66,9 @@ The test command is `make ci`. It checks that the test vectors match the referen
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the back-end stages, to the final database, netlist, parasitics and GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, abstract, Liberty at SS and FF (one session a corner), netlist, SPEF, SDC and the scan chain description (`doc/integration.rst`) |
 | `make check-final`, `make check-final-damaged` | the specification's targets that the sign-off command does not measure, on the final database, and the same check on a damaged copy, which must fail |
-| `make signoff` | everything from a clean checkout to the hand-off views, then the sign-off command's full run beside the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make check-keepout-gds`, `make check-keepout-gds-damaged` | every M1 to M5 and V1 to V4 shape of the GDS against the keep-out, and the same on a copy with one M3 box in it, which must fail |
+| `make picture` | the routed layout picture of the GDS (`runs/layout.png` is the F1 one) |
+| `make signoff` | everything from a clean checkout to the hand-off views, then the sign-off command's full run beside the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `ECO=skip` (on every make command of a build) passes the routed database on without the ECO stage, as in F1 |
 | `scripts/freeze_outline.tcl` | the 1.4:1 outline that puts a database's standard-cell area at 54% of the free core |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the test vectors from the reference model |
 
