@@ -209,9 +209,14 @@ module trr_config #(
       readback_valid <= answering;
   end
 
+  // Bit 31 of every readback word is set, so it is not stored.
+  logic [30:0] readback_fields;
+
   always_ff @(posedge clk) begin
     if (advance_egress & answering)
-      readback_data <= {1'b1, answer_address, answer_value};
+      readback_fields <= {answer_address, answer_value};
   end
+
+  assign readback_data = {1'b1, readback_fields};
 
 endmodule

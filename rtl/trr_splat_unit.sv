@@ -168,11 +168,16 @@ module trr_splat_unit #(
         .gated_clk   (product_clock)
       );
 
+      // Bit 32 of the sum row is always set by the bias, so it is not stored.
+      logic [23:0] yaw_sum_low;
+
       always_ff @(posedge product_clock) begin
-        yaw_sum <= level4[0][32:8];
+        yaw_sum_low <= level4[0][31:8];
         yaw_carry <= level4[1][32:8];
         yaw_round <= low_total[8];
       end
+
+      assign yaw_sum = {1'b1, yaw_sum_low};
     end
     else begin : g_no_yaw
       assign yaw_sum = 25'd0;
