@@ -61,40 +61,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # PORT BUFFERS
-# Each signal port gets a buffer of its own: an input drives one buffer and nothing else, and an output
-# is driven by a buffer that drives nothing else; the clock input too, ahead of the tree's root. Placement and repair left some ports on logic, on a register's
-# feedback or on a hold buffer beside other loads. A new buffer takes the port's place on the old net,
-# starts next to the pin, and is legalized with the repair's cells below.
-proc is_buffer {iterm} { return [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] }
-set core [$block getCoreArea]
-set buffer_master [[ord::get_db] findMaster $port_buffer]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set iterms [$net getITerms]
-    set served [expr {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]}]
-    if {$served && [$bterm getIoType] ne "INPUT"} { set served [[lindex $iterms 0] isOutputSignal] }
-    if {$served} continue
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
-    set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
-    if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm $iterms { $iterm disconnect; $iterm connect $inner }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    }
-    set pin [$bterm getBBox]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-}
+# The placement gave every port its buffer; any port that has lost it since gets one here.
+set port_buffers [buffer_ports $port_buffer [clock_ports]]
 puts "port buffers added: $port_buffers"
 
 # REPAIR

@@ -141,9 +141,12 @@ set middle_x [expr {$die_width / 2}]
 set middle_y [expr {$die_height / 2}]
 set horizontal [dict get $pin_layers horizontal]
 set vertical [dict get $pin_layers vertical]
-place_pin -pin_name clk -layer $vertical -location [list $middle_x 0] -pin_size {0.048 0.4}
-place_pin -pin_name rst_n -layer $vertical -location [list [expr {$middle_x - 2}] 0] -pin_size {0.048 0.4}
-place_pin -pin_name scan_en -layer $vertical -location [list [expr {$middle_x + 2}] 0] -pin_size {0.048 0.4}
+# The location is the pin's centre, so it goes half a pin length up to keep the pin inside the die.
+set south_pin {0.048 0.4}
+set south_y [expr {[lindex $south_pin 1] / 2}]
+place_pin -pin_name clk -layer $vertical -location [list $middle_x $south_y] -pin_size $south_pin
+place_pin -pin_name rst_n -layer $vertical -location [list [expr {$middle_x - 2}] $south_y] -pin_size $south_pin
+place_pin -pin_name scan_en -layer $vertical -location [list [expr {$middle_x + 2}] $south_y] -pin_size $south_pin
 set_io_pin_constraint -pin_names {scan_in[*] scan_out[*]} \
     -region bottom:[expr {$middle_x - 14}]-[expr {$middle_x + 14}]
 set_io_pin_constraint -pin_names {s_ref_tvalid s_ref_tlast s_ref_tuser s_ref_tdata[*] s_ref_tready} \

@@ -81,3 +81,54 @@ proc design_figures {} {
         utilization_pct [format %.2f [expr {100 * $cell_area / $free}]] \
         slvt_pct [format %.2f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]]
 }
+
+# PORT BUFFERS
+# Each signal port gets a buffer of its own: an input drives one buffer and nothing else, and an output
+# is driven by a buffer that drives nothing else. A new buffer takes the port's place on the old net and
+# starts next to the pin, and the port's net is kept as it is by the repairs that follow.
+proc is_buffer {iterm} { return [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] }
+
+proc buffer_ports {master_name skip_ports} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set buffer_master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skip_ports} continue
+        set iterms [$net getITerms]
+        set served [expr {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]}]
+        if {$served && [$bterm getIoType] ne "INPUT"} { set served [[lindex $iterms 0] isOutputSignal] }
+        if {!$served} {
+            set buffer [odb::dbInst_create $block $buffer_master port_buffer_[$bterm getName]]
+            set inner [odb::dbNet_create $block port_buffer_net_[$bterm getName]]
+            if {[$bterm getIoType] eq "INPUT"} {
+                foreach iterm $iterms { $iterm disconnect; $iterm connect $inner }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $inner
+            } else {
+                $bterm disconnect
+                $bterm connect $inner
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $inner
+                set net $inner
+            }
+            set pin [$bterm getBBox]
+            set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+            set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+        $net setDoNotTouch 1
+    }
+    return $count
+}
+
+proc clock_ports {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend names [get_full_name $source] }
+    }
+    return [lsort -unique $names]
+}

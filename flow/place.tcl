@@ -22,6 +22,10 @@ stitch_scan_chains $scan_chains $flow_dir/scan_chains.txt
 global_connect
 write_db $flow_dir/3_1_gplace.odb
 
+# PORT BUFFERS
+# The clock port is left to the tree, whose root buffer is its only load.
+puts "port buffers: [buffer_ports $port_buffer [clock_ports]]"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -40,8 +40,8 @@ set synth_logic_dont_use {*_ASAP7_75t_SL}
 set slvt_max_pct 28
 
 # FLOORPLAN
-set die_width 163.0                              ;# um, 1.4:1, sized at RTL freeze
-set die_height 116.0
+set die_width 163.1                              ;# um, 1.4:1, fixed at RTL freeze
+set die_height 116.5
 set core_margin 2.16
 set site asap7sc7p5t
 set keepout_size 20.0
@@ -59,6 +59,7 @@ set supply_pin_layer M9
 # PLACEMENT
 set place_density 0.60
 set scan_chains 8
+set port_buffer BUFx4_ASAP7_75t_R                ;# the specification's outside driver
 set utilization_target 54.0                      ;# percent of the free core
 set utilization_floor 40.0                       ;# placed design, before tree and hold buffers
 set signal_layers {M2 M7}
@@ -86,7 +87,6 @@ set filler_masters [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILL
 
 # ECO
 set hold_buffer BUFx2_ASAP7_75t_R
-set port_buffer BUFx4_ASAP7_75t_R                ;# the specification's outside driver
 set hold_rounds 6                                ;# buffers added at most to one endpoint after repair
 
 # FINISH
