@@ -74,21 +74,21 @@ hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns -verbose
 free_scan_enable
 foreach pattern $hold_dont_use { set_dont_use [get_lib_cells $pattern] }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 foreach pattern $hold_dont_use { unset_dont_use [get_lib_cells $pattern] }
 hold_scan_enable
 
 # HOLD LEFTOVERS
 # repair_timing -hold gives up on a few endpoints (RSZ-0064), chiefly port registers clocked
 # 40 ps after the mean arrival that the port budgets count from. Each endpoint still inside the
-# hold margin gets one more RVT buffer at its data pin in every round.
+# margin gets one more RVT buffer at its data pin in every round.
 set leftover_buffers 0
 for {set round 0} {$round < $hold_rounds} {incr round} {
-    tee -quiet -variable text [list report_checks -path_delay min -scenes fast -slack_max $hold_margin \
+    tee -quiet -variable text [list report_checks -path_delay min -scenes fast -slack_max $eco_hold_margin \
         -group_path_count 1000 -format end]
     set pins {}
     foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \(} $text] {
-        if {$slack < $hold_margin} { lappend pins [sta::find_pin $name] }
+        if {$slack < $eco_hold_margin} { lappend pins [sta::find_pin $name] }
     }
     if {![llength $pins]} break
     foreach pin $pins {

@@ -38,10 +38,13 @@ foreach name $keepout_layers {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$keepout
 }
 
-# The row cutter sees only macros, so the rows across the keep-out are split here.
+# The row cutter sees only macros, so the rows across the keep-out are split here. A row that ends
+# closer to the keep-out than the M1 rail's clearance is split too, since the grid cuts its rail there
+# and leaves a piece without a via.
+set rail_clearance [to_dbu 0.027]                ;# half the 0.018 um rail and the 0.018 um M1 spacing
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [lindex $keepout 1] || [$box yMin] >= [lindex $keepout 3]} continue
+    if {[$box yMax] + $rail_clearance <= [lindex $keepout 1] || [$box yMin] - $rail_clearance >= [lindex $keepout 3]} continue
     set row_site [$row getSite]
     set site_width [$row_site getWidth]
     set name [$row getName]
