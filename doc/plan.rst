@@ -377,20 +377,20 @@ Floorplan
 
 The block is placed from the data flow. Pixels enter on the west, pass the line buffers and the vertical lanes, cross the keep-out and leave through the horizontal lanes and the egress on the east. Records enter on the north, east of the keep-out, and the kernels reach the lanes from the kernel queue.
 
-.. list-table:: Main sizes (first estimate, fixed at RTL freeze)
+.. list-table:: Main sizes (fixed at RTL freeze)
    :header-rows: 1
 
    * - Item
      - Value
      - Derivation
    * - Die
-     - 163 x 116 um
-     - 1.4:1, from 6,700 um2 of synthesized cells plus scan and 10% growth at 54%, plus 2,621 um2 of macros
+     - 163.1 x 116.5 um
+     - 1.4:1, the smallest outline on which the routed cell area of run F1 (7,293.1 um2) fills at most 54% of the free core (13,583.2 um2 free, 53.7%); the first estimate was 163 x 116 um from the synthesized area
    * - Core margin
      - 2.16 um
      - eight rows of 0.27 um, room for the pins to escape
    * - Keep-out
-     - x 55.2 to 75.2, y 53.8 to 73.8 um
+     - x 55.24 to 75.24, y 54.075 to 74.075 um
      - 20 x 20 um centred at 40% of the width and 55% of the height
    * - Line buffer pitch
      - 18.4 um
@@ -399,7 +399,7 @@ The block is placed from the data flow. Pixels enter on the west, pass the line 
      - x 2.16, 20.56 and 38.96 um
      - three on the south edge (LB0 to LB2) and three on the north edge (LB3 to LB5), orientation MY
    * - East macros
-     - x 77.2 um
+     - x 77.24 um
      - the trajectory SRAM on the north edge and the kernel queue below it, each halo on the keep-out's edge
 
 The keep-out is a hard placement blockage with its rows removed, and an obstruction on M1 to M5, so no cell, rail, strap or via of those layers lies in it. Wires on M6 and M7 may cross it.
