@@ -37,9 +37,8 @@ set before_electrical [report_electrical $report_dir/eco_before_electrical.txt]
 set cells_before [dict get [design_figures] cells]
 
 # PINS INSIDE THE DIE
-# The floorplan centred clk, rst_n and scan_en on the south edge, so half of each pin lay outside the die.
-# Each pin that crosses the die's edge moves inward by its overshoot, keeping its size and layer, and its
-# net is routed again.
+# A pin that crosses the die's edge moves inward by its overshoot, keeping its size and layer, and its
+# net is routed again. The floorplan places every pin inside, so this finds nothing on a fresh build.
 set die [$block getDieArea]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set moved_nets {}

@@ -1,13 +1,11 @@
-"""Picture of a routed GDS for the README: the routing layers M2 to M7 in colours of their own,
-lower layers first, so that the macros, the keep-out and the channels stand out. The cells' own
-layers, M1 and the M8/M9 supply mesh are left out.
-Usage: layout_picture.py GDS PNG [WIDTH HEIGHT]"""
 import sys
 
 import klayout.lay as lay
 
 gds_file, png_file = sys.argv[1:3]
 width, height = (int(value) for value in sys.argv[3:5]) if len(sys.argv) > 4 else (1000, 720)
+# Routing layers M2 to M7 only, lower layers first. The cells' own layers, M1 and the M8/M9
+# supply mesh would hide the macros, the keep-out and the channels.
 shown = [(20, "M2", 0xb8c4d0), (30, "M3", 0x3a78c0), (40, "M4", 0x40a060), (50, "M5", 0xd08a20),
          (60, "M6", 0xc04060), (70, "M7", 0x7040a0)]
 

@@ -1,4 +1,3 @@
-# Hand-off views of the finished block, one session a corner.
 # With both corners loaded, the fast timing view took the slow corner's clock-to-output,
 # which would hide hold misses at the top level, so each run loads one corner alone.
 source [file dirname [info script]]/load.tcl

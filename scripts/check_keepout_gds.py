@@ -1,7 +1,3 @@
-"""Keep-out check on the streamed GDS: no shape of M1 to M5 or of the vias between them may overlap
-the specification's keep-out box, which lies at fractions of the die's width and height.
-Every shape of the flattened layout counts, cells' own metal and the router's patches included.
-Usage: check_keepout_gds.py GDS TOP WIDTH HEIGHT SIZE FRACTION_X FRACTION_Y"""
 import sys
 
 import klayout.db as db
@@ -11,6 +7,7 @@ width, height, size, fraction_x, fraction_y = (float(value) for value in sys.arg
 # ASAP7 GDS layers: M1 19, V1 21, M2 20, V2 25, M3 30, V3 35, M4 40, V4 45, M5 50 (datatype 0).
 layers = {"M1": 19, "V1": 21, "M2": 20, "V2": 25, "M3": 30, "V3": 35, "M4": 40, "V4": 45, "M5": 50}
 
+# Every shape of the flattened layout counts, cells' own metal and the router's patches included.
 layout = db.Layout()
 layout.read(gds_file)
 top = layout.cell(top_name)

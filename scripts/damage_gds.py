@@ -1,10 +1,9 @@
-"""Damaged copy of a GDS for the keep-out check's own test: one M3 box (layer 30) of 1 x 0.1 um at a
-given point of the top cell. Usage: damage_gds.py GDS TOP X Y OUT"""
 import sys
 
 import klayout.db as db
 
 gds_file, top_name, x, y, out_file = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4]), sys.argv[5]
+# One M3 box (layer 30) of 1 x 0.1 um at the given point of the top cell.
 layout = db.Layout()
 layout.read(gds_file)
 top = layout.cell(top_name)

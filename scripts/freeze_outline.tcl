@@ -1,8 +1,5 @@
-# Outline for RTL freeze: the smallest die of aspect 1.4:1 on which the routed standard-cell area
-# fills at most the specification's 54% of the core left free by the macros, their halos and the keep-out.
 # The macros stand flush with the core's edges and the keep-out is placed by fraction, so the area they
 # take is read from the routed database and held constant while the outline grows.
-# Usage: ODB_FILE=build/flow/6_final.odb openroad -exit -no_init scripts/freeze_outline.tcl
 source [file dirname [info script]]/../flow/load.tcl
 
 read_kit
