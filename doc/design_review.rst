@@ -1,7 +1,7 @@
 Mariner-TRR design review
 =========================
 
-The plan was reviewed against the requirements before design work, in one round, by reviewers who had no part in it and who looked for failures in ordinary operation, at limits, errors and mode changes, and in the budgets. A second review of the plan and the requirements added DR-20 to DR-22. Every finding has a failing case, and the fix below is in the specification. The last column names the testbench run or flow run that must show the fault fixed. Its state is in the test plan of the README and in runs/.
+Each row is a failing case found in the plan before design work, in ordinary operation, at limits, errors and mode changes, and in the budgets. DR-20 to DR-22 came from a second pass over the plan and the requirements. Every fix is in the specification. The last column names the testbench run or flow run that must show the fault fixed. Its state is in the verification notes (sections Testbench runs and Results) and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ The plan was reviewed against the requirements before design work, in one round,
    * - DR-01
      - The renderer leaves one idle cycle after beat 99. The advance, which fell only after the skid ran empty, steps twice without a beat, so the line is packed from stale data and its TLAST spills into the next line.
      - serious
-     - Predictive low-water mark of two beats of the current line (unless its TLAST beat is held), a line starts only with that reserve, and the skid is deeper by the reserve.
+     - Predictive reserve of three beats (the advance stops when two or fewer beats of the current line are held, unless its TLAST beat is among them), a line starts only with that reserve, and the skid is deeper by the reserve.
      - bench ``input_gaps``
    * - DR-02
      - With ``m_ref_tready`` registered at its pin, the egress picks the next beat before it knows whether the current one was taken, so a beat is repeated or lost, or the rate halves.
@@ -50,12 +50,12 @@ The plan was reviewed against the requirements before design work, in one round,
    * - DR-08
      - Sized from the synthesized area, the outline reaches 57 to 59% at placement and over 60% after the tree and hold repair, after it is frozen.
      - serious
-     - Utilization is measured on the routed database, and the outline is sized at RTL freeze from the routed cell area of the first full pass.
+     - Utilization is measured on the routed database, and the outline is sized at RTL freeze from the routed cell area of the first full pass. On the first-estimate outline of 163 x 116 um the block measured 49.8% at placement (run P8), 53.8% after the clock tree (run C1) and 54.08% routed (run F1). The outline was then fixed at 163.1 x 116.5 um from the F1 cell area, which fills 53.7% of it.
      - utilization check on every routed database
    * - DR-09
      - With a registered ``s_ref_tready`` a skid of 3 gives 442 cycles a line, and neighbours with 16 idle cycles a line give 284 to 288.
      - medium
-     - Depths derived from the reaction, the reserve and the round trip (specification, Depths), the 272-cycle rate measured with gapless neighbours and a paced run recording its own figure.
+     - Depths derived from the reaction, the reserve and the round trip (specification, sections Global stall, Ingress and Egress), the 272-cycle rate measured with gapless neighbours and a paced run recording its own figure.
      - bench ``workload`` and ``paced``
    * - DR-10
      - At d = +768 the split puts its second weight on bin 7, and a 24-bit sum of deviation and yaw term (0x7FFDA0 + 1000) wraps and clamps to the wrong end.
@@ -93,10 +93,10 @@ The plan was reviewed against the requirements before design work, in one round,
      - Readies cleared from the first reset stage, and transfers that complete while the reset moves through the pipeline are dropped.
      - bench ``reset_midline``
    * - DR-17
-     - The sign-off power adds the stated macro power to the macro Liberty's own clock-pin energy, about 66 mW against the stated 20.5 mW.
+     - The sign-off power adds the stated macro power to the macro Liberty's own clock-pin energy, an estimated 66 mW from the kit's macro Liberty against the stated 20.5 mW (six line buffers and the kernel queue at 2.5 mW each, the trajectory SRAM at 3 mW).
      - minor
      - Sign-off reads run-time Liberty copies of the three macros without internal power.
-     - sign-off power (not run yet)
+     - sign-off power, run F1: 39.1 mW in total with 21.6 mW in the macros, against the stated 20.5 mW. The 1.1 mW difference was not broken down.
    * - DR-18
      - The size limit of 100,000 cells lets synthesis reach 150,000.
      - minor

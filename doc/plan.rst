@@ -3,7 +3,7 @@ Mariner-TRR specification
 
 Mariner-TRR renders the reference image that one 512-pixel sensor tap sees through a 256-stage TDI sensor while the stage follows a measured trajectory. The rendered 12-bit reference enters on the west as a stream of lines, is smeared by a separable 7 x 7 kernel and leaves on the east. The kernel of every line is built from the last 256 interferometer records, which arrive from the north, one per sensor line.
 
-The block is one flat ASAP7 level, ``mariner_trr``, on one clock, ``clk``, at 1.125 GHz (888 ps), closed at SS, 0.63 V, 100 C. It holds eight SRAM macros. The number of column zones is the parameter ``ZONES`` (2 to 8), set to 3 because that brings the placed block nearest to 50,000 cells. The reference model in ``model/`` follows this document at every rounding, and the testbench compares the RTL with it beat for beat.
+The block is one flat ASAP7 level, ``mariner_trr``, on one clock, ``clk``, at 1.125 GHz (888 ps), closed at SS, 0.63 V, 100 C. It holds eight SRAM macros. The number of column zones is the parameter ``ZONES`` (2 to 8), set to 3 because that brings the placed block nearest to 50,000 cells (50,915 placed cells in run P7). The reference model in ``model/`` follows this document at every rounding, and the testbench compares the RTL with it beat for beat.
 
 Throughout this document, ``floor`` rounds towards minus infinity, ``>>>`` is an arithmetic shift, and ``signed24(x)`` takes the 24-bit value ``x mod 2^24`` as a two's complement number.
 
@@ -438,7 +438,7 @@ The grid has M1 and M2 rails, straps on M5 (5.4 um pitch), M6 (5.4 um) and M7 (1
 Utilization
 ~~~~~~~~~~~
 
-Utilization is the standard-cell area of the routed database, without fill, decap and taps, over the core less the macros with their 2 um halos and the keep-out. It must be 54%. Scan, repair, clock and hold buffers add 10 to 25% to the synthesized area, so the outline is sized at RTL freeze from the routed cell area of the first full pass, not from synthesis (DR-08). The placed design of the first runs is at about 50% before the clock tree and hold repair.
+Utilization is the standard-cell area of the routed database, without fill, decap and taps, over the core less the macros with their 2 um halos and the keep-out. It must be 54%. Scan, repair, clock and hold buffers add 10 to 25% to the synthesized area, so the outline is sized at RTL freeze from the routed cell area of the first full pass, not from synthesis (DR-08). The placed design of the first runs is at about 50% (49.8% in run P8) before the clock tree and hold repair.
 
 Clocking and scan
 -----------------

@@ -1,7 +1,7 @@
 Mariner-TRR verification
 ========================
 
-The block is checked against the reference model at stream level. The model in ``model/trr_model.py`` was written from the specification before the RTL, and ``model/gen_cases.py`` turns it into the vector files in ``tests/cases/``. The top-level testbench in ``tb/mariner_trr_tb.sv`` was written from the specification by an engineer who did not write the RTL. It drives the three streams with the timing of each run, and compares every output beat with the model's, in order.
+The block is checked against the reference model at stream level. The model in ``model/trr_model.py`` was written from the specification before the RTL, and ``model/gen_cases.py`` turns it into the vector files in ``tests/cases/``. The top-level testbench in ``tb/mariner_trr_tb.sv`` is written from the specification. It drives the three streams with the timing of each run, and compares every output beat with the model's, in order.
 
 Vector cases
 ------------
@@ -116,13 +116,13 @@ Four mutants survived earlier benches and each got a better test. Two kept the c
 - Bit 7 of the line buffer's beat index, inverted. That bit is used only on odd beats (read and write addresses, the last-beat test), and the inversion changes it only on even beats.
 - Bit 7 of the trajectory fill counter's reset value. The first line after every reset starts a swath, which sets the counter to 1, so its reset value is never read.
 
-Own checks
-----------
+The project's own checks
+------------------------
 
 - ``model/test_model.py``: 16 hand-worked values from the specification. A copy of the model without the yaw rounding, and one with the vertical taps reversed, each failed it.
 - ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
 - ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
-- The same script on the final database (``make check-final``) holds the specification's targets that the sign-off tool does not measure: utilization by the specification's formula (DR-08), the placed-cell count against the planned 50,000 within a fifth (DR-18), SLVT at most 28% of cells, no cell and no M1 to M5 shape of any net in the keep-out (signal wires read segment by segment, via by via and patch by patch from each net's wire), pins on their edges and on M4 or M5, the scan chains, and no signal wire above M7. ``make check-final-damaged`` runs it on a copy of the final database with an added signal wire across the keep-out on M3 that goes on up to M8, and passes only if both the keep-out and the layer items fail. An earlier version of the layer item stopped reading a wire at its first patch; it had never run on a routed database.
+- The same script on the final database (``make check-final``) holds the specification's targets that the sign-off tool does not measure: utilization by the specification's formula (DR-08), the placed-cell count against the planned 50,000 within a fifth (DR-18), SLVT at most 28% of cells, no cell and no M1 to M5 shape of any net in the keep-out (signal wires read segment by segment and via by via from each net's wire, router patches judged on the GDS by ``make check-keepout-gds``), pins on their edges and on M4 or M5, the scan chains, and no signal wire above M7. ``make check-final-damaged`` runs it on a copy of the final database with an added signal wire across the keep-out on M3 that goes on up to M8, and passes only if both the keep-out and the layer items fail. An earlier version of the layer item stopped reading a wire at its first patch, and it had never run on a routed database.
 - The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
 
 Four-state and scan shift simulations

@@ -32,6 +32,6 @@ The clock latency runs from 127 ps at the earliest flops to 340 ps at the line b
 
 The remaining setup misses are the lanes' product and partial-sum stages, as at placement. The hold misses are the reference input's port registers, which the repair stops on (RSZ-0064) because they are clocked about 40 ps after the mean arrival that the port budgets count from, and the scan input of a lane flop. The ECO stage adds buffers at such endpoints. Utilization is now 53.8% before routing, so the outline has little room left for the growth that routing repair brings (DR-08).
 
-Scan enable: ``func.sdc`` holds ``scan_en`` at 0, and repair never buffers a net under case analysis, so on a first try the enable drove every SE pin directly with 34 ns of slew. The stage now lifts the case analysis for design and hold repair and sets it back for setup repair, which left no slew, capacitance or fanout violation after the tree. The placement stage still leaves the enable unbuffered, which does not change its setup figures.
+Scan enable: ``func.sdc`` holds ``scan_en`` at 0, and repair never buffers a net under case analysis, so on a first try the enable drove every SE pin directly with 34 ns of slew. The stage now lifts the case analysis for design and hold repair and sets it back for setup repair. The electrical report after the tree was not quoted here. The placement stage still leaves the enable unbuffered, which does not change its setup figures.
 
 All figures use estimated parasitics and the SRAMs' typical-only views, so they are estimates.

@@ -1,7 +1,7 @@
 E1: first ECO stage on the routed database, stopped by the router
-================================================================
+=================================================================
 
-The release build (run F1) ran ``flow/eco.tcl`` of commit dad7e88 on the R3 database with its extracted parasitics. The stage moved the three south pins inside the die, gave 42 ports a buffer of their own, found no setup violation, and repaired hold at FF to its 10 ps margin::
+The release build (run F1) ran ``flow/eco.tcl`` of commit dad7e88 on the R3 database with its extracted parasitics. The stage moved the three south pins inside the die, gave 42 ports a buffer of their own, found no setup violation, and inserted 91 hold buffers at FF (the final hold slack was not reported before the stop)::
 
     pin clk moves by 0.0 0.2 um to 81.5 0.2 on M5
     pin rst_n moves by 0.0 0.2 um to 79.5 0.2 on M5
@@ -24,4 +24,4 @@ Diagnosis: the stage expected DRT-1231 and retries once with the stuck nets' wir
 
 Fix (commit 89590eb): the retry reads the pin from the message and destroys the wires of its net. Not yet run. A further step for the next ECO run: route only the touched nets' region, or destroy every wire and keep the guides, since each pass of this ECO took as long as a pass of the full routing.
 
-For this session the release build went on with ``ECO=skip`` (run F1), which signs off the R3 database as routed: pins half outside the die on the south edge, ports without a buffer of their own, and hold at FF with the 3.8 ps that routing left rather than the ECO's 10 ps margin.
+The release build then went on with ``ECO=skip`` (run F1), which signs off the R3 database as routed: pins half outside the die on the south edge, ports without a buffer of their own, and hold at FF with the 3.8 ps that routing left rather than the ECO's 10 ps margin.

@@ -45,14 +45,14 @@ Sign-off verdict (``signoff 1.6d``, 18 minutes at ``-j 8``)::
     PASS  mutants      2 of 2 items passed, 1108 s
     SIGNOFF FAIL mariner_trr (not signed off): 26 passed; failed: rtl, electrical; not applicable: lock, frozen, antenna, levels, faults, record
 
-``lock`` is not applicable in a clone outside the project's own tree; in the working tree it passes. The own checks of that run: ``xcheck``, ``scan-sim`` and ``own-checks-damaged`` passed; ``check-final`` and ``check-final-damaged`` failed, the first on utilization (54.08% against 54%) and both because the floorplan check stopped at the first router patch of a routed database (``Wrong number of arguments :odb::dbWireDecoder_getRect``). That check now leaves patches to ``scripts/check_keepout_gds.py`` on the GDS (commit 204668d). The three misses are listed in ``signoff/pending``, and ``make signoff ECO=skip`` was run again in the same clone at commit 204668d, with nothing rebuilt::
+``lock`` is not applicable in a clone outside the project's own tree, and in the working tree it passes. Of the project's own checks in that run, ``xcheck``, ``scan-sim`` and ``own-checks-damaged`` passed. ``check-final`` and ``check-final-damaged`` failed, the first on utilization (54.08% against 54%) and both because the floorplan check stopped at the first router patch of a routed database (``Wrong number of arguments :odb::dbWireDecoder_getRect``). That check now leaves patches to ``scripts/check_keepout_gds.py`` on the GDS (commit 204668d). The three misses are listed in ``signoff/pending``, and ``make signoff ECO=skip`` was run again in the same clone at commit 204668d, with nothing rebuilt::
 
     OPEN  electrical   12 of 13 items passed, 237 s
     OPEN  rtl          5 of 6 items passed, 1052 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF OPEN mariner_trr (not signed off): 27 passed; open: rtl, electrical; not applicable: lock, frozen, antenna, levels, faults
 
-Own checks of that run: ``xcheck``, ``scan-sim``, ``check-keepout-gds``, ``own-checks-damaged``, ``check-final-damaged`` and ``check-keepout-gds-damaged`` pass; ``check-final`` fails on utilization alone (``FAIL utilization: 54.08% of 13486.1 um2``).
+Of the project's own checks in that run, ``xcheck``, ``scan-sim``, ``check-keepout-gds``, ``own-checks-damaged``, ``check-final-damaged`` and ``check-keepout-gds-damaged`` pass. ``check-final`` fails on utilization alone (``FAIL utilization: 54.08% of 13486.1 um2``).
 
 Figures of the sign-off run (``runs/signoff.csv``):
 

@@ -54,7 +54,7 @@ In P2 the start was the kernel registers, with 230 ps of buffering for the broad
       place16496/Y (BUFx5_ASAP7_75t_L)  fanout 22  232.09
     u_horizontal_even.g_tap[3].held[21]_reg/D (SDFHx1_ASAP7_75t_L)  821.06  878.93  -57.86 (VIOLATED)
 
-Fix in the RTL (commit 909a07d): every lane registers its pixel operands and its own copy of the weights beside its multipliers. The pixel path latency grows from 11 to 13 cycles, which still leaves the readback window of phases 2 to 5 free, and the bench passed unchanged. With the operand registers, both scripts land within the 45 ps mark. The speed script is smaller by 8,600 cells and faster by 3 ps, so the flow keeps it (commit b9ad72b).
+Fix in the RTL (commit 909a07d): every lane registers its pixel operands and its own copy of the weights beside its multipliers. The pixel path latency grows from 11 to 13 cycles, which still leaves the readback window of phases 2 to 5 free, and the bench passed unchanged. With the operand registers, both scripts miss by less than 42 ps (-41.8 and -39.1 ps), against 58 to 141 ps before. The speed script is smaller by 8,600 cells and faster by 3 ps, so the flow keeps it (commit b9ad72b).
 
 What is left in P5 is the multiply itself (register to register, -39 ps) and the two partial-sum stages (-1 ps)::
 

@@ -34,6 +34,6 @@ The router's own lines at the end::
 
 Diagnosis: the fill step was given only the LVT fillers. Each Vt has its own implant layer, and a gap beside an RVT cell must be filled with RVT fill, so ``filler_placement`` stopped. The stage wrote its database only after fill, so the routed design was lost with it.
 
-Fix (commit a434366): fill takes ``FILLER`` and ``FILLERxp5`` of every Vt in the cell list, which placed 218,194 fillers on the R1 global-route database in a trial, and the stage writes ``5_2_detailed.odb`` as soon as the router ends. Leftover markers no longer stop the stage; the ECO stage's router and the sign-off's routing check judge them.
+Fix (commit a434366): fill takes ``FILLER`` and ``FILLERxp5`` of every Vt in the cell list, and the stage writes ``5_2_detailed.odb`` as soon as the router ends. Leftover markers no longer stop the stage. The ECO stage's router and the sign-off's routing check judge them.
 
 Detailed routing took 95 minutes on 8 threads, with a second routing run beside it for part of the time.

@@ -43,4 +43,4 @@ Fill placed every Vt's fillers without error, and the stage ended with the datab
 
 Setup gained 15 ps from the global-route estimate to the extracted wires, and hold at FF lost 6 ps, which the ECO stage's 10 ps hold margin then restores. The figures are OpenROAD's, with the SRAMs' typical-only timing views, so they are estimates until the sign-off run.
 
-The release build ran beside other jobs for most of its detailed routing (16 threads on 15 cores), which explains the 96 minutes against 95 in R2.
+The release build ran beside another 8-thread job for most of its detailed routing (16 threads on 15 cores), which explains the 96 minutes against 95 in R2.

@@ -20,7 +20,7 @@ proc overlaps {a b} {
 }
 proc layer_index {name} { return [string range $name 1 end] }
 
-# Every routed segment, via and patch of a net as {layer x0 y0 x1 y1} in microns, read op by op from its wire.
+# Routed segments and vias of a net as {layer x0 y0 x1 y1} in microns, read op by op from its wire.
 proc wire_boxes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return {} }
@@ -78,7 +78,7 @@ set figures [design_figures]
 set utilization [dict get $figures utilization_pct]
 result utilization [expr {$utilization <= $utilization_target && $utilization >= $utilization_floor}] \
     "$utilization% of [dict get $figures free_area_um2] um2 (placed, from $utilization_floor to $utilization_target)"
-# DR-18: the planned size is about 50,000 placed cells; a fifth either way is taken as "about".
+# about 50,000 placed cells, a fifth either way
 set cells [dict get $figures cells]
 result "cell count" [expr {$cells >= 40000 && $cells <= 60000}] "$cells standard cells without taps and fill, planned about 50,000"
 result slvt [expr {[dict get $figures slvt_pct] <= $slvt_max_pct}] "[dict get $figures slvt_pct]% of [dict get $figures cells] cells"
