@@ -100,8 +100,10 @@ proc buffer_ports {master_name skip_ports} {
         set served [expr {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]}]
         if {$served && [$bterm getIoType] ne "INPUT"} { set served [[lindex $iterms 0] isOutputSignal] }
         if {!$served} {
-            set buffer [odb::dbInst_create $block $buffer_master port_buffer_[$bterm getName]]
-            set inner [odb::dbNet_create $block port_buffer_net_[$bterm getName]]
+            # Brackets in a new name would read as a bus index in the netlist and the SPEF.
+            set tag [string map {[ _ ] {}} [$bterm getName]]
+            set buffer [odb::dbInst_create $block $buffer_master port_buffer_$tag]
+            set inner [odb::dbNet_create $block port_buffer_net_$tag]
             if {[$bterm getIoType] eq "INPUT"} {
                 foreach iterm $iterms { $iterm disconnect; $iterm connect $inner }
                 [$buffer findITerm A] connect $net
