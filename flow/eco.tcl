@@ -114,10 +114,13 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # TOUCHED NETS
+# A hold repair that tries a buffer and takes it back leaves the net's pins as they were but drops
+# its wires, so a net without wires counts as touched too.
 set touched 0
 foreach net [signal_nets] {
     set name [$net getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net] && ![dict exists $moved_nets $name]} continue
+    set wired [expr {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2}]
+    if {$wired && [dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net] && ![dict exists $moved_nets $name]} continue
     incr touched
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -87,8 +87,9 @@ set filler_masters [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILL
 
 # ECO
 set hold_buffer BUFx2_ASAP7_75t_R
-# The routed design is repaired only where it misses, with a little room for the rerouted nets' new delays.
-set eco_hold_margin 2                            ;# ps
+# The routed design is repaired only where it misses. Any repair sends the router over the whole
+# block again, about as long as the routing stage's own detailed route.
+set eco_hold_margin 0                            ;# ps
 set hold_rounds 6                                ;# buffers added at most to one endpoint after repair
 
 # FINISH
