@@ -8,13 +8,13 @@ END UNITS
 MACRO mariner_trr
   FOREIGN mariner_trr 0 0 ;
   CLASS BLOCK ;
-  SIZE 163 BY 116 ;
+  SIZE 163.1 BY 116.5 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.476 -0.2 81.524 0.2 ;
+        RECT  81.526 0 81.574 0.4 ;
     END
   END clk
   PIN m_ref_tlast
@@ -22,7 +22,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 55.44 163 55.464 ;
+        RECT  163.016 60.768 163.1 60.792 ;
     END
   END m_ref_tlast
   PIN m_ref_tready
@@ -30,7 +30,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 59.472 163 59.496 ;
+        RECT  163.016 60.192 163.1 60.216 ;
     END
   END m_ref_tready
   PIN m_ref_tuser
@@ -38,7 +38,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 59.328 163 59.352 ;
+        RECT  163.016 58.032 163.1 58.056 ;
     END
   END m_ref_tuser
   PIN m_ref_tvalid
@@ -46,7 +46,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 57.744 163 57.768 ;
+        RECT  163.016 58.32 163.1 58.344 ;
     END
   END m_ref_tvalid
   PIN rst_n
@@ -54,7 +54,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.476 -0.2 79.524 0.2 ;
+        RECT  79.526 0 79.574 0.4 ;
     END
   END rst_n
   PIN s_ref_tdata[0]
@@ -62,7 +62,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.44 0.084 55.464 ;
+        RECT  0 60.768 0.084 60.792 ;
     END
   END s_ref_tdata[0]
   PIN s_ref_tdata[10]
@@ -70,7 +70,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.016 0.084 56.04 ;
+        RECT  0 56.736 0.084 56.76 ;
     END
   END s_ref_tdata[10]
   PIN s_ref_tdata[11]
@@ -78,7 +78,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.176 0.084 58.2 ;
+        RECT  0 56.88 0.084 56.904 ;
     END
   END s_ref_tdata[11]
   PIN s_ref_tdata[12]
@@ -86,7 +86,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.888 0.084 57.912 ;
+        RECT  0 58.464 0.084 58.488 ;
     END
   END s_ref_tdata[12]
   PIN s_ref_tdata[13]
@@ -94,7 +94,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.592 0.084 56.616 ;
+        RECT  0 58.608 0.084 58.632 ;
     END
   END s_ref_tdata[13]
   PIN s_ref_tdata[14]
@@ -102,7 +102,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.464 0.084 58.488 ;
+        RECT  0 58.032 0.084 58.056 ;
     END
   END s_ref_tdata[14]
   PIN s_ref_tdata[15]
@@ -110,7 +110,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.608 0.084 58.632 ;
+        RECT  0 56.16 0.084 56.184 ;
     END
   END s_ref_tdata[15]
   PIN s_ref_tdata[16]
@@ -118,7 +118,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.744 0.084 57.768 ;
+        RECT  0 55.872 0.084 55.896 ;
     END
   END s_ref_tdata[16]
   PIN s_ref_tdata[17]
@@ -126,7 +126,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.752 0.084 58.776 ;
+        RECT  0 59.04 0.084 59.064 ;
     END
   END s_ref_tdata[17]
   PIN s_ref_tdata[18]
@@ -134,7 +134,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.448 0.084 56.472 ;
+        RECT  0 57.888 0.084 57.912 ;
     END
   END s_ref_tdata[18]
   PIN s_ref_tdata[19]
@@ -142,7 +142,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.04 0.084 59.064 ;
+        RECT  0 59.184 0.084 59.208 ;
     END
   END s_ref_tdata[19]
   PIN s_ref_tdata[1]
@@ -150,7 +150,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.304 0.084 56.328 ;
+        RECT  0 57.312 0.084 57.336 ;
     END
   END s_ref_tdata[1]
   PIN s_ref_tdata[20]
@@ -158,7 +158,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.184 0.084 59.208 ;
+        RECT  0 56.592 0.084 56.616 ;
     END
   END s_ref_tdata[20]
   PIN s_ref_tdata[21]
@@ -166,7 +166,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.328 0.084 59.352 ;
+        RECT  0 57.744 0.084 57.768 ;
     END
   END s_ref_tdata[21]
   PIN s_ref_tdata[22]
@@ -174,7 +174,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.872 0.084 55.896 ;
+        RECT  0 59.616 0.084 59.64 ;
     END
   END s_ref_tdata[22]
   PIN s_ref_tdata[23]
@@ -182,7 +182,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.456 0.084 57.48 ;
+        RECT  0 59.76 0.084 59.784 ;
     END
   END s_ref_tdata[23]
   PIN s_ref_tdata[24]
@@ -190,7 +190,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.616 0.084 59.64 ;
+        RECT  0 56.448 0.084 56.472 ;
     END
   END s_ref_tdata[24]
   PIN s_ref_tdata[25]
@@ -198,7 +198,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.76 0.084 59.784 ;
+        RECT  0 57.6 0.084 57.624 ;
     END
   END s_ref_tdata[25]
   PIN s_ref_tdata[26]
@@ -206,7 +206,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.032 0.084 58.056 ;
+        RECT  0 60.048 0.084 60.072 ;
     END
   END s_ref_tdata[26]
   PIN s_ref_tdata[27]
@@ -214,7 +214,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.312 0.084 57.336 ;
+        RECT  0 56.016 0.084 56.04 ;
     END
   END s_ref_tdata[27]
   PIN s_ref_tdata[28]
@@ -222,7 +222,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.472 0.084 59.496 ;
+        RECT  0 60.192 0.084 60.216 ;
     END
   END s_ref_tdata[28]
   PIN s_ref_tdata[29]
@@ -230,7 +230,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.896 0.084 58.92 ;
+        RECT  0 57.456 0.084 57.48 ;
     END
   END s_ref_tdata[29]
   PIN s_ref_tdata[2]
@@ -238,7 +238,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.048 0.084 60.072 ;
+        RECT  0 58.176 0.084 58.2 ;
     END
   END s_ref_tdata[2]
   PIN s_ref_tdata[30]
@@ -246,7 +246,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.168 0.084 57.192 ;
+        RECT  0 59.904 0.084 59.928 ;
     END
   END s_ref_tdata[30]
   PIN s_ref_tdata[31]
@@ -254,7 +254,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.584 0.084 55.608 ;
+        RECT  0 58.32 0.084 58.344 ;
     END
   END s_ref_tdata[31]
   PIN s_ref_tdata[3]
@@ -262,7 +262,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.16 0.084 56.184 ;
+        RECT  0 55.728 0.084 55.752 ;
     END
   END s_ref_tdata[3]
   PIN s_ref_tdata[4]
@@ -270,7 +270,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.192 0.084 60.216 ;
+        RECT  0 59.472 0.084 59.496 ;
     END
   END s_ref_tdata[4]
   PIN s_ref_tdata[5]
@@ -278,7 +278,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.024 0.084 57.048 ;
+        RECT  0 58.896 0.084 58.92 ;
     END
   END s_ref_tdata[5]
   PIN s_ref_tdata[6]
@@ -286,7 +286,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.904 0.084 59.928 ;
+        RECT  0 58.752 0.084 58.776 ;
     END
   END s_ref_tdata[6]
   PIN s_ref_tdata[7]
@@ -294,7 +294,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.728 0.084 55.752 ;
+        RECT  0 57.168 0.084 57.192 ;
     END
   END s_ref_tdata[7]
   PIN s_ref_tdata[8]
@@ -302,7 +302,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.336 0.084 60.36 ;
+        RECT  0 60.48 0.084 60.504 ;
     END
   END s_ref_tdata[8]
   PIN s_ref_tdata[9]
@@ -310,7 +310,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.88 0.084 56.904 ;
+        RECT  0 56.304 0.084 56.328 ;
     END
   END s_ref_tdata[9]
   PIN s_ref_tlast
@@ -318,7 +318,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.32 0.084 58.344 ;
+        RECT  0 60.336 0.084 60.36 ;
     END
   END s_ref_tlast
   PIN s_ref_tready
@@ -326,7 +326,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.6 0.084 57.624 ;
+        RECT  0 57.024 0.084 57.048 ;
     END
   END s_ref_tready
   PIN s_ref_tuser
@@ -334,7 +334,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.48 0.084 60.504 ;
+        RECT  0 59.328 0.084 59.352 ;
     END
   END s_ref_tuser
   PIN s_ref_tvalid
@@ -342,7 +342,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.736 0.084 56.76 ;
+        RECT  0 60.624 0.084 60.648 ;
     END
   END s_ref_tvalid
   PIN scan_en
@@ -350,7 +350,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  83.476 -0.2 83.524 0.2 ;
+        RECT  83.526 0 83.574 0.4 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -358,7 +358,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.536 0 67.56 0.084 ;
+        RECT  67.68 0 67.704 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -366,7 +366,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.68 0 67.704 0.084 ;
+        RECT  67.824 0 67.848 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -374,7 +374,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.824 0 67.848 0.084 ;
+        RECT  67.968 0 67.992 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -382,7 +382,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.968 0 67.992 0.084 ;
+        RECT  68.112 0 68.136 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -390,7 +390,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.112 0 68.136 0.084 ;
+        RECT  68.256 0 68.28 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -398,7 +398,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.256 0 68.28 0.084 ;
+        RECT  68.4 0 68.424 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -406,7 +406,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.4 0 68.424 0.084 ;
+        RECT  68.544 0 68.568 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -414,7 +414,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.544 0 68.568 0.084 ;
+        RECT  68.688 0 68.712 0.084 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -422,7 +422,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.688 0 68.712 0.084 ;
+        RECT  68.832 0 68.856 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -430,7 +430,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.832 0 68.856 0.084 ;
+        RECT  68.976 0 69 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -438,7 +438,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.976 0 69 0.084 ;
+        RECT  69.12 0 69.144 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -446,7 +446,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.12 0 69.144 0.084 ;
+        RECT  69.264 0 69.288 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -454,7 +454,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.264 0 69.288 0.084 ;
+        RECT  69.408 0 69.432 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -462,7 +462,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.408 0 69.432 0.084 ;
+        RECT  69.552 0 69.576 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -470,7 +470,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.552 0 69.576 0.084 ;
+        RECT  69.696 0 69.72 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -478,7 +478,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.696 0 69.72 0.084 ;
+        RECT  69.84 0 69.864 0.084 ;
     END
   END scan_out[7]
   PIN traj_data[0]
@@ -486,7 +486,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.36 115.916 99.384 116 ;
+        RECT  99.36 116.416 99.384 116.5 ;
     END
   END traj_data[0]
   PIN traj_data[10]
@@ -494,7 +494,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.216 115.916 99.24 116 ;
+        RECT  99.216 116.416 99.24 116.5 ;
     END
   END traj_data[10]
   PIN traj_data[11]
@@ -502,7 +502,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.072 115.916 99.096 116 ;
+        RECT  99.072 116.416 99.096 116.5 ;
     END
   END traj_data[11]
   PIN traj_data[12]
@@ -510,7 +510,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.928 115.916 98.952 116 ;
+        RECT  98.928 116.416 98.952 116.5 ;
     END
   END traj_data[12]
   PIN traj_data[13]
@@ -518,7 +518,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.784 115.916 98.808 116 ;
+        RECT  98.784 116.416 98.808 116.5 ;
     END
   END traj_data[13]
   PIN traj_data[14]
@@ -526,7 +526,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.64 115.916 98.664 116 ;
+        RECT  98.64 116.416 98.664 116.5 ;
     END
   END traj_data[14]
   PIN traj_data[15]
@@ -534,7 +534,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.496 115.916 98.52 116 ;
+        RECT  98.496 116.416 98.52 116.5 ;
     END
   END traj_data[15]
   PIN traj_data[16]
@@ -542,7 +542,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.352 115.916 98.376 116 ;
+        RECT  98.352 116.416 98.376 116.5 ;
     END
   END traj_data[16]
   PIN traj_data[17]
@@ -550,7 +550,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.208 115.916 98.232 116 ;
+        RECT  98.208 116.416 98.232 116.5 ;
     END
   END traj_data[17]
   PIN traj_data[18]
@@ -558,7 +558,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.064 115.916 98.088 116 ;
+        RECT  98.064 116.416 98.088 116.5 ;
     END
   END traj_data[18]
   PIN traj_data[19]
@@ -566,7 +566,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.92 115.916 97.944 116 ;
+        RECT  107.424 116.416 107.448 116.5 ;
     END
   END traj_data[19]
   PIN traj_data[1]
@@ -574,7 +574,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.28 115.916 107.304 116 ;
+        RECT  99.504 116.416 99.528 116.5 ;
     END
   END traj_data[1]
   PIN traj_data[20]
@@ -582,7 +582,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.504 115.916 99.528 116 ;
+        RECT  99.648 116.416 99.672 116.5 ;
     END
   END traj_data[20]
   PIN traj_data[21]
@@ -590,7 +590,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.648 115.916 99.672 116 ;
+        RECT  99.792 116.416 99.816 116.5 ;
     END
   END traj_data[21]
   PIN traj_data[22]
@@ -598,7 +598,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.792 115.916 99.816 116 ;
+        RECT  99.936 116.416 99.96 116.5 ;
     END
   END traj_data[22]
   PIN traj_data[23]
@@ -606,7 +606,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.936 115.916 99.96 116 ;
+        RECT  100.08 116.416 100.104 116.5 ;
     END
   END traj_data[23]
   PIN traj_data[24]
@@ -614,7 +614,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.08 115.916 100.104 116 ;
+        RECT  100.224 116.416 100.248 116.5 ;
     END
   END traj_data[24]
   PIN traj_data[25]
@@ -622,7 +622,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.224 115.916 100.248 116 ;
+        RECT  100.368 116.416 100.392 116.5 ;
     END
   END traj_data[25]
   PIN traj_data[26]
@@ -630,7 +630,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.368 115.916 100.392 116 ;
+        RECT  100.512 116.416 100.536 116.5 ;
     END
   END traj_data[26]
   PIN traj_data[27]
@@ -638,7 +638,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.512 115.916 100.536 116 ;
+        RECT  100.656 116.416 100.68 116.5 ;
     END
   END traj_data[27]
   PIN traj_data[28]
@@ -646,7 +646,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.656 115.916 100.68 116 ;
+        RECT  100.8 116.416 100.824 116.5 ;
     END
   END traj_data[28]
   PIN traj_data[29]
@@ -654,7 +654,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.8 115.916 100.824 116 ;
+        RECT  100.944 116.416 100.968 116.5 ;
     END
   END traj_data[29]
   PIN traj_data[2]
@@ -662,7 +662,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.944 115.916 100.968 116 ;
+        RECT  101.088 116.416 101.112 116.5 ;
     END
   END traj_data[2]
   PIN traj_data[30]
@@ -670,7 +670,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.088 115.916 101.112 116 ;
+        RECT  101.232 116.416 101.256 116.5 ;
     END
   END traj_data[30]
   PIN traj_data[31]
@@ -678,7 +678,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.232 115.916 101.256 116 ;
+        RECT  101.376 116.416 101.4 116.5 ;
     END
   END traj_data[31]
   PIN traj_data[32]
@@ -686,7 +686,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.376 115.916 101.4 116 ;
+        RECT  101.52 116.416 101.544 116.5 ;
     END
   END traj_data[32]
   PIN traj_data[33]
@@ -694,7 +694,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.52 115.916 101.544 116 ;
+        RECT  101.664 116.416 101.688 116.5 ;
     END
   END traj_data[33]
   PIN traj_data[34]
@@ -702,7 +702,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.664 115.916 101.688 116 ;
+        RECT  101.808 116.416 101.832 116.5 ;
     END
   END traj_data[34]
   PIN traj_data[35]
@@ -710,7 +710,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.808 115.916 101.832 116 ;
+        RECT  101.952 116.416 101.976 116.5 ;
     END
   END traj_data[35]
   PIN traj_data[36]
@@ -718,7 +718,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.952 115.916 101.976 116 ;
+        RECT  102.096 116.416 102.12 116.5 ;
     END
   END traj_data[36]
   PIN traj_data[37]
@@ -726,7 +726,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.096 115.916 102.12 116 ;
+        RECT  102.24 116.416 102.264 116.5 ;
     END
   END traj_data[37]
   PIN traj_data[38]
@@ -734,7 +734,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.24 115.916 102.264 116 ;
+        RECT  102.384 116.416 102.408 116.5 ;
     END
   END traj_data[38]
   PIN traj_data[39]
@@ -742,7 +742,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.384 115.916 102.408 116 ;
+        RECT  102.528 116.416 102.552 116.5 ;
     END
   END traj_data[39]
   PIN traj_data[3]
@@ -750,7 +750,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.528 115.916 102.552 116 ;
+        RECT  102.672 116.416 102.696 116.5 ;
     END
   END traj_data[3]
   PIN traj_data[40]
@@ -758,7 +758,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.672 115.916 102.696 116 ;
+        RECT  102.816 116.416 102.84 116.5 ;
     END
   END traj_data[40]
   PIN traj_data[41]
@@ -766,7 +766,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.816 115.916 102.84 116 ;
+        RECT  102.96 116.416 102.984 116.5 ;
     END
   END traj_data[41]
   PIN traj_data[42]
@@ -774,7 +774,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.96 115.916 102.984 116 ;
+        RECT  103.104 116.416 103.128 116.5 ;
     END
   END traj_data[42]
   PIN traj_data[43]
@@ -782,7 +782,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.104 115.916 103.128 116 ;
+        RECT  103.248 116.416 103.272 116.5 ;
     END
   END traj_data[43]
   PIN traj_data[44]
@@ -790,7 +790,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.248 115.916 103.272 116 ;
+        RECT  103.392 116.416 103.416 116.5 ;
     END
   END traj_data[44]
   PIN traj_data[45]
@@ -798,7 +798,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.392 115.916 103.416 116 ;
+        RECT  103.536 116.416 103.56 116.5 ;
     END
   END traj_data[45]
   PIN traj_data[46]
@@ -806,7 +806,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.536 115.916 103.56 116 ;
+        RECT  103.68 116.416 103.704 116.5 ;
     END
   END traj_data[46]
   PIN traj_data[47]
@@ -814,7 +814,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.68 115.916 103.704 116 ;
+        RECT  103.824 116.416 103.848 116.5 ;
     END
   END traj_data[47]
   PIN traj_data[48]
@@ -822,7 +822,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.824 115.916 103.848 116 ;
+        RECT  103.968 116.416 103.992 116.5 ;
     END
   END traj_data[48]
   PIN traj_data[49]
@@ -830,7 +830,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.968 115.916 103.992 116 ;
+        RECT  104.112 116.416 104.136 116.5 ;
     END
   END traj_data[49]
   PIN traj_data[4]
@@ -838,7 +838,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.112 115.916 104.136 116 ;
+        RECT  104.256 116.416 104.28 116.5 ;
     END
   END traj_data[4]
   PIN traj_data[50]
@@ -846,7 +846,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.256 115.916 104.28 116 ;
+        RECT  104.4 116.416 104.424 116.5 ;
     END
   END traj_data[50]
   PIN traj_data[51]
@@ -854,7 +854,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.4 115.916 104.424 116 ;
+        RECT  104.544 116.416 104.568 116.5 ;
     END
   END traj_data[51]
   PIN traj_data[52]
@@ -862,7 +862,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.544 115.916 104.568 116 ;
+        RECT  104.688 116.416 104.712 116.5 ;
     END
   END traj_data[52]
   PIN traj_data[53]
@@ -870,7 +870,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.688 115.916 104.712 116 ;
+        RECT  104.832 116.416 104.856 116.5 ;
     END
   END traj_data[53]
   PIN traj_data[54]
@@ -878,7 +878,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.832 115.916 104.856 116 ;
+        RECT  104.976 116.416 105 116.5 ;
     END
   END traj_data[54]
   PIN traj_data[55]
@@ -886,7 +886,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.976 115.916 105 116 ;
+        RECT  105.12 116.416 105.144 116.5 ;
     END
   END traj_data[55]
   PIN traj_data[56]
@@ -894,7 +894,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.12 115.916 105.144 116 ;
+        RECT  105.264 116.416 105.288 116.5 ;
     END
   END traj_data[56]
   PIN traj_data[57]
@@ -902,7 +902,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.264 115.916 105.288 116 ;
+        RECT  105.408 116.416 105.432 116.5 ;
     END
   END traj_data[57]
   PIN traj_data[58]
@@ -910,7 +910,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.408 115.916 105.432 116 ;
+        RECT  105.552 116.416 105.576 116.5 ;
     END
   END traj_data[58]
   PIN traj_data[59]
@@ -918,7 +918,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.552 115.916 105.576 116 ;
+        RECT  105.696 116.416 105.72 116.5 ;
     END
   END traj_data[59]
   PIN traj_data[5]
@@ -926,7 +926,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.696 115.916 105.72 116 ;
+        RECT  105.84 116.416 105.864 116.5 ;
     END
   END traj_data[5]
   PIN traj_data[60]
@@ -934,7 +934,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.84 115.916 105.864 116 ;
+        RECT  105.984 116.416 106.008 116.5 ;
     END
   END traj_data[60]
   PIN traj_data[61]
@@ -942,7 +942,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.984 115.916 106.008 116 ;
+        RECT  106.128 116.416 106.152 116.5 ;
     END
   END traj_data[61]
   PIN traj_data[62]
@@ -950,7 +950,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.128 115.916 106.152 116 ;
+        RECT  106.272 116.416 106.296 116.5 ;
     END
   END traj_data[62]
   PIN traj_data[63]
@@ -958,7 +958,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.272 115.916 106.296 116 ;
+        RECT  106.416 116.416 106.44 116.5 ;
     END
   END traj_data[63]
   PIN traj_data[6]
@@ -966,7 +966,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.416 115.916 106.44 116 ;
+        RECT  106.56 116.416 106.584 116.5 ;
     END
   END traj_data[6]
   PIN traj_data[7]
@@ -974,7 +974,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.56 115.916 106.584 116 ;
+        RECT  106.704 116.416 106.728 116.5 ;
     END
   END traj_data[7]
   PIN traj_data[8]
@@ -982,7 +982,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.704 115.916 106.728 116 ;
+        RECT  106.848 116.416 106.872 116.5 ;
     END
   END traj_data[8]
   PIN traj_data[9]
@@ -990,7 +990,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.848 115.916 106.872 116 ;
+        RECT  106.992 116.416 107.016 116.5 ;
     END
   END traj_data[9]
   PIN traj_ready
@@ -998,7 +998,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.992 115.916 107.016 116 ;
+        RECT  107.136 116.416 107.16 116.5 ;
     END
   END traj_ready
   PIN traj_valid
@@ -1006,7 +1006,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.136 115.916 107.16 116 ;
+        RECT  107.28 116.416 107.304 116.5 ;
     END
   END traj_valid
   PIN m_ref_tdata[0]
@@ -1014,7 +1014,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 57.6 163 57.624 ;
+        RECT  163.016 59.616 163.1 59.64 ;
     END
   END m_ref_tdata[0]
   PIN m_ref_tdata[10]
@@ -1022,7 +1022,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 58.176 163 58.2 ;
+        RECT  163.016 57.744 163.1 57.768 ;
     END
   END m_ref_tdata[10]
   PIN m_ref_tdata[11]
@@ -1030,7 +1030,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 60.048 163 60.072 ;
+        RECT  163.016 57.6 163.1 57.624 ;
     END
   END m_ref_tdata[11]
   PIN m_ref_tdata[12]
@@ -1038,7 +1038,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 60.336 163 60.36 ;
+        RECT  163.016 58.464 163.1 58.488 ;
     END
   END m_ref_tdata[12]
   PIN m_ref_tdata[13]
@@ -1046,7 +1046,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 57.168 163 57.192 ;
+        RECT  163.016 57.456 163.1 57.48 ;
     END
   END m_ref_tdata[13]
   PIN m_ref_tdata[14]
@@ -1054,7 +1054,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 58.32 163 58.344 ;
+        RECT  163.016 59.76 163.1 59.784 ;
     END
   END m_ref_tdata[14]
   PIN m_ref_tdata[15]
@@ -1062,7 +1062,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 57.024 163 57.048 ;
+        RECT  163.016 57.168 163.1 57.192 ;
     END
   END m_ref_tdata[15]
   PIN m_ref_tdata[16]
@@ -1070,7 +1070,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 58.896 163 58.92 ;
+        RECT  163.016 59.904 163.1 59.928 ;
     END
   END m_ref_tdata[16]
   PIN m_ref_tdata[17]
@@ -1078,7 +1078,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 59.616 163 59.64 ;
+        RECT  163.016 57.024 163.1 57.048 ;
     END
   END m_ref_tdata[17]
   PIN m_ref_tdata[18]
@@ -1086,7 +1086,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 58.464 163 58.488 ;
+        RECT  163.016 56.88 163.1 56.904 ;
     END
   END m_ref_tdata[18]
   PIN m_ref_tdata[19]
@@ -1094,7 +1094,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 56.592 163 56.616 ;
+        RECT  163.016 60.336 163.1 60.36 ;
     END
   END m_ref_tdata[19]
   PIN m_ref_tdata[1]
@@ -1102,7 +1102,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 56.448 163 56.472 ;
+        RECT  163.016 58.752 163.1 58.776 ;
     END
   END m_ref_tdata[1]
   PIN m_ref_tdata[20]
@@ -1110,7 +1110,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 59.76 163 59.784 ;
+        RECT  163.016 56.592 163.1 56.616 ;
     END
   END m_ref_tdata[20]
   PIN m_ref_tdata[21]
@@ -1118,7 +1118,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 58.608 163 58.632 ;
+        RECT  163.016 56.448 163.1 56.472 ;
     END
   END m_ref_tdata[21]
   PIN m_ref_tdata[22]
@@ -1126,7 +1126,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 56.16 163 56.184 ;
+        RECT  163.016 58.176 163.1 58.2 ;
     END
   END m_ref_tdata[22]
   PIN m_ref_tdata[23]
@@ -1134,7 +1134,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 60.192 163 60.216 ;
+        RECT  163.016 58.896 163.1 58.92 ;
     END
   END m_ref_tdata[23]
   PIN m_ref_tdata[24]
@@ -1142,7 +1142,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 56.016 163 56.04 ;
+        RECT  163.016 56.736 163.1 56.76 ;
     END
   END m_ref_tdata[24]
   PIN m_ref_tdata[25]
@@ -1150,7 +1150,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 58.752 163 58.776 ;
+        RECT  163.016 57.312 163.1 57.336 ;
     END
   END m_ref_tdata[25]
   PIN m_ref_tdata[26]
@@ -1158,7 +1158,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 58.032 163 58.056 ;
+        RECT  163.016 56.16 163.1 56.184 ;
     END
   END m_ref_tdata[26]
   PIN m_ref_tdata[27]
@@ -1166,7 +1166,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 56.304 163 56.328 ;
+        RECT  163.016 59.04 163.1 59.064 ;
     END
   END m_ref_tdata[27]
   PIN m_ref_tdata[28]
@@ -1174,7 +1174,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 57.888 163 57.912 ;
+        RECT  163.016 60.624 163.1 60.648 ;
     END
   END m_ref_tdata[28]
   PIN m_ref_tdata[29]
@@ -1182,7 +1182,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 60.48 163 60.504 ;
+        RECT  163.016 60.048 163.1 60.072 ;
     END
   END m_ref_tdata[29]
   PIN m_ref_tdata[2]
@@ -1190,7 +1190,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 56.736 163 56.76 ;
+        RECT  163.016 56.016 163.1 56.04 ;
     END
   END m_ref_tdata[2]
   PIN m_ref_tdata[30]
@@ -1198,7 +1198,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 57.312 163 57.336 ;
+        RECT  163.016 59.184 163.1 59.208 ;
     END
   END m_ref_tdata[30]
   PIN m_ref_tdata[31]
@@ -1206,7 +1206,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 57.456 163 57.48 ;
+        RECT  163.016 56.304 163.1 56.328 ;
     END
   END m_ref_tdata[31]
   PIN m_ref_tdata[3]
@@ -1214,7 +1214,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 59.04 163 59.064 ;
+        RECT  163.016 60.48 163.1 60.504 ;
     END
   END m_ref_tdata[3]
   PIN m_ref_tdata[4]
@@ -1222,7 +1222,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 55.728 163 55.752 ;
+        RECT  163.016 55.872 163.1 55.896 ;
     END
   END m_ref_tdata[4]
   PIN m_ref_tdata[5]
@@ -1230,7 +1230,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 59.904 163 59.928 ;
+        RECT  163.016 59.328 163.1 59.352 ;
     END
   END m_ref_tdata[5]
   PIN m_ref_tdata[6]
@@ -1238,7 +1238,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 55.872 163 55.896 ;
+        RECT  163.016 57.888 163.1 57.912 ;
     END
   END m_ref_tdata[6]
   PIN m_ref_tdata[7]
@@ -1246,7 +1246,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 59.184 163 59.208 ;
+        RECT  163.016 58.608 163.1 58.632 ;
     END
   END m_ref_tdata[7]
   PIN m_ref_tdata[8]
@@ -1254,7 +1254,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 56.88 163 56.904 ;
+        RECT  163.016 55.728 163.1 55.752 ;
     END
   END m_ref_tdata[8]
   PIN m_ref_tdata[9]
@@ -1262,7 +1262,7 @@ MACRO mariner_trr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  162.916 55.584 163 55.608 ;
+        RECT  163.016 59.472 163.1 59.496 ;
     END
   END m_ref_tdata[9]
   PIN VSS
@@ -1270,14 +1270,14 @@ MACRO mariner_trr
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  155.56 2.151 157.16 113.679 ;
-        RECT  133.96 2.151 135.56 113.679 ;
-        RECT  112.36 2.151 113.96 113.679 ;
-        RECT  90.76 2.151 92.36 113.679 ;
-        RECT  69.16 2.151 70.76 113.679 ;
-        RECT  47.56 2.151 49.16 113.679 ;
-        RECT  25.96 2.151 27.56 113.679 ;
-        RECT  4.36 2.151 5.96 113.679 ;
+        RECT  155.56 2.151 157.16 114.219 ;
+        RECT  133.96 2.151 135.56 114.219 ;
+        RECT  112.36 2.151 113.96 114.219 ;
+        RECT  90.76 2.151 92.36 114.219 ;
+        RECT  69.16 2.151 70.76 114.219 ;
+        RECT  47.56 2.151 49.16 114.219 ;
+        RECT  25.96 2.151 27.56 114.219 ;
+        RECT  4.36 2.151 5.96 114.219 ;
     END
   END VSS
   PIN VDD
@@ -1285,47 +1285,47 @@ MACRO mariner_trr
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  157.96 2.151 159.56 113.679 ;
-        RECT  136.36 2.151 137.96 113.679 ;
-        RECT  114.76 2.151 116.36 113.679 ;
-        RECT  93.16 2.151 94.76 113.679 ;
-        RECT  71.56 2.151 73.16 113.679 ;
-        RECT  49.96 2.151 51.56 113.679 ;
-        RECT  28.36 2.151 29.96 113.679 ;
-        RECT  6.76 2.151 8.36 113.679 ;
+        RECT  157.96 2.151 159.56 114.219 ;
+        RECT  136.36 2.151 137.96 114.219 ;
+        RECT  114.76 2.151 116.36 114.219 ;
+        RECT  93.16 2.151 94.76 114.219 ;
+        RECT  71.56 2.151 73.16 114.219 ;
+        RECT  49.96 2.151 51.56 114.219 ;
+        RECT  28.36 2.151 29.96 114.219 ;
+        RECT  6.76 2.151 8.36 114.219 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER LVTP ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER RVTN ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER RVTP ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER SLVTN ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER SLVTP ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M1 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M2 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M3 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M4 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M5 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M6 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M7 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M8 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
     LAYER M9 ;
-     RECT  0 -0.2 163 116 ;
+     RECT  0 0 163.1 116.5 ;
   END
 END mariner_trr
 END LIBRARY
