@@ -36,14 +36,14 @@ Hand-off views
      - ``mariner_trr.scan``
      - written by ``flow/scan.tcl`` when the chains are stitched
 
-The abstract, the two timing views and the scan chain description are also committed in ``views/``. The full sign-off run compares them with the ones it has just built (the ``rebuilt`` check), so the committed copies are those of run F1.
+The abstract, the two timing views and the scan chain description are also committed in ``views/``. The full sign-off run compares them with the ones it has just built (the ``rebuilt`` check), so the committed copies are those of run F2.
 
 Timing views
 ~~~~~~~~~~~~
 
 Each timing view is written in a session that loads one corner alone. With both corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the top level. The constraints used for the views are ``func.sdc`` without ``set_driving_cell``, since the model writer would otherwise add the driving cell's delay to every arc. The three SRAM masters have a typical view only, which the constraints derate by twice the cell derate; every arc through a macro is therefore an estimate.
 
-The port budgets of ``func.sdc`` are measured from the mean clock arrival at the port registers (``at_mean_arrival``, from the sign-off tool's SDC procedures, which the file sources). A top level that reads ``func.sdc`` needs the same procedure, or the latency figure of run F1 in its place.
+The port budgets of ``func.sdc`` are measured from the mean clock arrival at the port registers (``at_mean_arrival``, from the sign-off tool's SDC procedures, which the file sources). A top level that reads ``func.sdc`` needs the same procedure, or the latency figure of run F2 (241 ps at SS) in its place.
 
 Scan chain description
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -53,6 +53,6 @@ One block per chain: the line ``chain N LENGTH POLARITY``, then the scan flops f
 Physical
 --------
 
-* Outline, keep-out and pins as in the specification, section Floorplan. The keep-out for the process monitor is 20 x 20 um at 40% of the width and 55% of the height. The block puts no cell and no M1 to M5 shape in it, and may cross it on M6 and M7.
+* Outline, keep-out and pins as in the specification, section Floorplan. The die is 163.1 x 116.5 um, fixed at RTL freeze. The keep-out for the process monitor is 20 x 20 um at 40% of the width and 55% of the height. The block puts no cell and no M1 to M5 shape in it, and may cross it on M6 and M7.
 * Signals route on M1 to M7. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid, at a 21.6 um pitch. The top's grid joins them on M9.
 * Signal pins are on M4 (west and east edges) and M5 (north and south edges).

@@ -135,11 +135,15 @@ Four-state and scan shift simulations
 Full sign-off run
 -----------------
 
-Run F1 (``runs/f1_signoff.rst``, sign-off at commit e046175) ran every check on the routed database of a clean clone. The bench passed all twelve runs on the RTL and on both netlists (gatesim, 24 of 24, from random starts and from all ones), coverage stayed at 100% of lines and branches, mutants at 29 of 30 and 19 of 20, and the final netlist was proved equal to the synthesized one with ``scan_en`` at 0. The ``rtl`` check, which compares the final netlist with the RTL register by register, found 4 RTL registers without a partner, removed by synthesis: ``readback_data[31]`` of the configuration unit, which only ever loads 1, and ``yaw_sum[24]`` of each along-scan splat unit. The 11 registers whose next state it could not match all depend on them. The bench and gatesim pass with them, so they change no output that the runs observe; the RTL is to drop these bits before freeze, and the item stands in ``signoff/pending`` until then.
+The full sign-off of the frozen design is run F2 (sign-off at commit e74e935, on the routed database of a clean clone at the 163.1 x 116.5 um outline), which ended SIGNOFF PASS with 28 checks passing. The bench passed all twelve runs on the RTL and on both netlists (gatesim, 24 of 24, from random starts and from all ones), coverage stayed at 100% of lines and branches, and mutants at 29 of 30 and 19 of 20. The final netlist was proved equal to the synthesized one with ``scan_en`` at 0. The ``rtl`` check matched every register of the RTL, with 622 of its 16,575 compare points resting on 20,000 random cycles rather than a proof.
 
-The own checks of the same build: ``make xcheck`` and ``make scan-sim`` (on the final netlist: eight chains, 896 shift cycles at 10 ns) passed, as did their damaged copies. The floorplan check on the final database stopped at the first router patch, which its Tcl interface could not read; it now leaves patches to ``scripts/check_keepout_gds.py``, which reads every M1 to M5 and V1 to V4 shape of the streamed GDS and is seen to fail on a copy with one M3 box in the keep-out. Utilization on the routed database is 54.08%, a miss listed in ``signoff/pending``.
+The first sign-off of that build (F2a) failed ``structure``, ``equiv`` and ``rtl`` on four outputs that the block also reads (``m_ref_tlast``, ``m_ref_tuser``, ``m_ref_tvalid``, ``traj_ready``). The written netlist joined each output buffer's input net to the port, because that net still carried the port's name. The database was connected correctly, and the ECO stage now gives each port's net its port's name back. The earlier run F1, on the first-estimate outline, had found 4 RTL registers that synthesis removes as constants (``readback_data[31]`` and ``yaw_sum[24]`` of the along-scan splat units), and the RTL no longer stores them.
 
-Not yet run
------------
+The project's own checks of the F2 build all passed: ``make xcheck``, ``make scan-sim`` (on the final netlist, eight chains, 896 shift cycles at 10 ns), ``make check-final`` (utilization 53.30%, 56,005 cells, SLVT 7.78%, keep-out, pins, chains and layers), ``make check-keepout-gds``, and the damaged copies of each, which failed as they must.
 
-- The ECO stage to its end (run E1 stopped with DRT-1231), and so a sign-off of a database with a buffer at every port and the ECO's hold margin.
+Not run
+-------
+
+- The ECO stage's router on a change in a full build. In run E2 it was started on the routed database for one net, reported 770 M1 and M2 spacing markers after its first pass over the whole block, removed none in the next and was stopped. The ECO stage therefore repairs only real misses, and in F2 it had none.
+- DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
+- Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.

@@ -187,9 +187,45 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +3.8 (FF)
      - 0
      - 0 (sign-off routing and DRC)
+   * - R4
+     - 61fe126
+     - 78c5fa1 (stages to routing), ca6ab58 (rebuild)
+     - routing at the frozen outline 163.1 x 116.5 um with port buffers from placement, extracted; built twice with the same figures, the second time with port buffers named without brackets
+     - 3
+     - 56,005
+     - 53.30%
+     - +6.33
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 0
+   * - E2
+     - 61fe126
+     - 8fb945f, d891f77
+     - ECO on the first R4 database with a 2 ps hold margin: stopped on a net left without wires, then one net rerouted and stopped by hand in pass 2
+     - 3
+     - 56,005
+     - 53.30%
+     - +6.33
+     - 0
+     - +0.83 (FF)
+     - 0
+     - 770 after passes 0 and 1
+   * - F2
+     - 61fe126
+     - e74e935
+     - full build and sign-off at the frozen outline: SIGNOFF PASS, 28 checks (the first run, F2a at a3769d6, failed ``structure``, ``equiv`` and ``rtl`` on 4 output nets)
+     - 3
+     - 56,005
+     - 53.30%
+     - +6.3
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
 
-P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F1 layout (M2 to M7), drawn by ``flow/layout_picture.py`` (``make picture``).
+P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F2 layout (M2 to M7), drawn by ``flow/layout_picture.py`` (``make picture``).
 
-From R3 on, timing is from extracted parasitics; the F1 figures are the sign-off command's (``signoff.csv``), the others OpenROAD's.
+From R3 on, timing is from extracted parasitics; the F1 and F2 figures are the sign-off command's (``signoff.csv`` holds F2's), the others OpenROAD's.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``.
