@@ -58,7 +58,7 @@ The test command is `make ci`. It checks that the test vectors match the referen
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a checkpoint under `build/flow/`; a stage reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a checkpoint under `build/flow/`. A stage reruns when the content of its inputs changes |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro places and orientation, line buffer channels, scan chains and routing layers of the placed design |
 | `make bench` | the sign-off tool's function checks |
 | `make xcheck`, `make scan-sim`, `make own-checks-damaged` | the four-state simulation, the scan shift simulation, and both run on damaged copies, which must fail |
@@ -67,11 +67,11 @@ The test command is `make ci`. It checks that the test vectors match the referen
 | `make check-final`, `make check-final-damaged` | the specification's targets that the sign-off command does not measure, on the final database, and the same check on a damaged copy, which must fail |
 | `make check-keepout-gds`, `make check-keepout-gds-damaged` | every M1 to M5 and V1 to V4 shape of the GDS against the keep-out, and the same on a copy with one M3 box in it, which must fail |
 | `make picture` | the routed layout picture of the GDS (`runs/layout.png` is the F2 one) |
-| `make signoff` | everything from a clean checkout to the hand-off views, then the sign-off command's full run beside the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `ECO=skip` (on every make command of a build) passes the routed database on without the ECO stage, as in F1 |
+| `make signoff` | everything from a clean checkout to the hand-off views, then the sign-off command's full run beside the project's own checks. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `ECO=skip` (on every make command of a build) passes the routed database on without the ECO stage, as in run F1 |
 | `scripts/freeze_outline.tcl` | the 1.4:1 outline that puts a database's standard-cell area at 54% of the free core |
 | `python3 model/gen_cases.py --out tests/cases` | regenerates the test vectors from the reference model |
 
-The project needs these tools, which it does not install itself: the `signoff` command (the project's sign-off, whose verdict is the only one that counts), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder; the flow creates it otherwise.
+The project needs these tools, which it does not install itself: the `signoff` command (the project's sign-off, whose verdict is the only one that counts), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder, and the flow creates it otherwise.
 
 ## Documents
 
