@@ -51,3 +51,14 @@ Diagnosis: the routing stage ends with 0 markers, but the router started on the 
      - 770, 770, then DRT-1231 and retry
      - 67 min
      - stopped by hand
+
+Probe on the unchanged database
+-------------------------------
+
+To tell the ECO's change from the router's own behaviour, the router was started twice on the database that the routing stage saved right after its detailed route (``5_2_detailed.odb`` of the F2 build, before fill), with nothing changed and ``-droute_end_iter 1``, on 4 and 3 threads beside the continuous-integration run: once after ``global_route -start_incremental`` and ``-end_incremental`` as in the ECO stage, and once without them. Both reported the same markers as E2 after their first pass (19 and 34 minutes), and both were stopped in the second::
+
+    [INFO DRT-0199]   Number of violations = 770.
+    Viol/Layer          M1     M2
+    Metal Spacing      317    453
+
+So the 770 markers come from the router reading back its own finished result, not from the ECO's change, its legalization or its guides. The routing stage itself ended with 0 markers on the same wires, and the sign-off's routing, DRC and LVS checks pass on them.
