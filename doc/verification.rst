@@ -144,6 +144,6 @@ The project's own checks of the F2 build all passed: ``make xcheck``, ``make sca
 Not run
 -------
 
-- The ECO stage's router on a change in a full build. In run E2 it was started on the routed database for one net, reported 770 M1 and M2 spacing markers after its first pass over the whole block, removed none in the next and was stopped. The ECO stage therefore repairs only real misses, and in F2 it had none.
+- The ECO stage's router on a change in a full build. In run E2 it was started on the routed database for one net, reported 770 M1 and M2 spacing markers after its first pass over the whole block, removed none in the next and was stopped. The router gives the same 770 markers when it is started on the unchanged routed database, so they are not caused by the ECO's change. The ECO stage therefore repairs only real misses, and in F2 it had none.
 - DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.

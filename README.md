@@ -48,7 +48,7 @@ Closed:
 Open:
 
 - The frozen outline (die 163.1 x 116.5 um, 19,001 um2) is held by the project's own floorplan check (`make check-final`) but is not yet a goal in the locked limits.
-- The ECO stage cannot yet route a change in useful time. In run E2 the router, started on the routed database, reported 770 M1 and M2 spacing markers after its first pass over the whole block and removed none in the next, so the stage repairs only real misses. In F2 it had none to repair and passed the routed database on, with the port nets renamed.
+- The ECO stage cannot yet route a change in useful time. In run E2 the router, started on the routed database, reported 770 M1 and M2 spacing markers after its first pass over the whole block and removed none in the next. It gives the same markers on the unchanged routed database, so they come from the router reading back its own result. The stage therefore repairs only real misses. In F2 it had none to repair and passed the routed database on, with the port nets renamed.
 - The placement step that adds output buffers leaves the port's name on the feeding net, which the ECO stage renames (F2a in the F2 record). Moving the rename into that step changes the floorplan stage's hash and rebuilds every stage, so it waits for the next rebuild.
 - Setup slack at SS is +6.3 ps and hold at FF +0.8 ps, both thin and both estimates on the SRAMs' typical-only views.
 
