@@ -274,6 +274,28 @@ scan-sim-damaged: | $(PLACE_STAMP)
 	    echo "scan damage $$damage: caught"; \
 	done
 
+# HOLD MARGIN
+# The finished design's hold slack at FF in func and in shift, on its extracted parasitics, against the
+# block's sign-off hold margin. The damaged copy lowers the func figure to 1 ps under the margin and must fail.
+HOLD_FIGURES = $(FLOW_DIR)/reports/finish_figures.txt $(FLOW_DIR)/reports/finish_shift_figures.txt
+.PHONY: check-hold-margin check-hold-margin-damaged
+check-hold-margin: | $(FINISH_STAMP)
+	scripts/check_hold_margin.sh $(call kit_value,set hold_signoff_margin) $(HOLD_FIGURES)
+
+check-hold-margin-damaged: | $(FINISH_STAMP)
+	@mkdir -p $(DAMAGE_DIR)
+	@margin=$(call kit_value,set hold_signoff_margin); \
+	    awk -v slack=$$((margin - 1)) '$$1 == "hold_wns_fast_ps" { $$2 = slack } { print }' $(FLOW_DIR)/reports/finish_figures.txt \
+	        > $(DAMAGE_DIR)/finish_figures.txt; \
+	    scripts/check_hold_margin.sh $$margin $(DAMAGE_DIR)/finish_figures.txt $(FLOW_DIR)/reports/finish_shift_figures.txt \
+	        > $(DAMAGE_DIR)/hold_margin.check 2>&1; \
+	    status=$$?; \
+	    grep '^FAIL' $(DAMAGE_DIR)/hold_margin.check; \
+	    if [ $$status -eq 0 ]; then echo "damage hold margin: the check passed a damaged figure"; exit 1; fi; \
+	    grep -q "^FAIL $(DAMAGE_DIR)/finish_figures.txt: hold at FF" $(DAMAGE_DIR)/hold_margin.check \
+	        || { echo "damage hold margin: the check failed for another reason"; exit 1; }; \
+	    echo "damage hold margin: caught"
+
 # FULL SIGN-OFF
 # The command's own verdict, with the project's own checks beside it.
 .PHONY: check-final check-final-damaged signoff
@@ -298,7 +320,8 @@ check-final-damaged: | $(GDS_STAMP)
 # The sign-off command runs in the background while the own checks run one after another; each own
 # check runs even when an earlier one fails. The summary lists every verdict, and make fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS := xcheck scan-sim check-final check-keepout-gds own-checks-damaged check-final-damaged check-keepout-gds-damaged
+OWN_CHECKS := xcheck scan-sim check-final check-keepout-gds check-hold-margin own-checks-damaged check-final-damaged \
+    check-keepout-gds-damaged check-hold-margin-damaged
 OWN_DIR := build/own-checks
 signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
 	@mkdir -p $(OWN_DIR) build/signoff; rm -f $(OWN_DIR)/summary.txt; status=0; \

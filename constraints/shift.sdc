@@ -6,9 +6,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift mode holds the scan enable high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
@@ -27,6 +24,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # EVERY PORT
+# The scan enable is data here, under the same budget as every other port, so its paths to the scan
+# flops and the clock gates are timed for shift and for the capture cycle between shifts.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -128,6 +128,19 @@ foreach net [signal_nets] {
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
+# CLOCK ROUTING RULES
+# The clock tree's nets carry a double-spacing rule. The router, started on a routed database, holds
+# the finished clock wires beside their drivers' pins to that rule against the M1 and M2 rails and
+# reports 770 spacing markers that no pass removes (run E2). The rule is dropped before the ECO
+# route, since the finished wires already meet the default rules and the ECO moves no clock net.
+set clock_rules 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr clock_rules
+}
+puts "nets without their routing rule: $clock_rules"
+
 # DETAILED ROUTE
 # A rerouted block can stop with DRT-1231 on a pin that has no access point on an untouched net,
 # so those nets lose their wires too and the router runs once more.
@@ -163,23 +176,6 @@ if {$touched && [file exists $drc_file]} {
 set open_nets [unrouted_nets]
 if {$open_nets} { error "$open_nets signal nets have no wires after the ECO route" }
 
-# PORT NET NAMES
-# The netlist writer names a port's net after the port. An output buffer added at placement left the
-# port's name on the net that feeds it, so the written netlist joined that net to the port, shorting
-# the buffer's input to its output. Each port's net takes the port's name back, after routing, since
-# a rename leaves the wires as they are.
-set renamed_nets 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
-    set tag [string map {[ _ ] {}} [$bterm getName]]
-    set other [$block findNet [$bterm getName]]
-    if {$other ne "NULL"} { $other rename ${tag}_feed }
-    $net rename [$bterm getName]
-    incr renamed_nets
-}
-puts "port nets renamed: $renamed_nets"
-
 # FILL
 filler_placement $filler_masters
 global_connect
@@ -198,7 +194,6 @@ dict set figures router_drc_markers $markers
 dict set figures hold_buffers [count_cells {^hold\d+$}]
 dict set figures hold_leftover_buffers $leftover_buffers
 dict set figures port_buffers $port_buffers
-dict set figures renamed_port_nets $renamed_nets
 dict set figures electrical_violations_before $before_electrical
 dict set figures electrical_violations [report_electrical $report_dir/eco_electrical.txt]
 dict for {key value} $before { dict set figures before_$key $value }

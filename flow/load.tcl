@@ -86,6 +86,8 @@ proc design_figures {} {
 # Each signal port gets a buffer of its own: an input drives one buffer and nothing else, and an output
 # is driven by a buffer that drives nothing else. A new buffer takes the port's place on the old net and
 # starts next to the pin, and the port's net is kept as it is by the repairs that follow.
+# The netlist writer names a port's net after the port, so an output's old net gives up that name to
+# the buffer's output net; otherwise the written netlist joins the buffer's input to the port.
 proc is_buffer {iterm} { return [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] }
 
 proc buffer_ports {master_name skip_ports} {
@@ -103,12 +105,15 @@ proc buffer_ports {master_name skip_ports} {
             # Brackets in a new name would read as a bus index in the netlist and the SPEF.
             set tag [string map {[ _ ] {}} [$bterm getName]]
             set buffer [odb::dbInst_create $block $buffer_master port_buffer_$tag]
-            set inner [odb::dbNet_create $block port_buffer_net_$tag]
             if {[$bterm getIoType] eq "INPUT"} {
+                set inner [odb::dbNet_create $block port_buffer_net_$tag]
                 foreach iterm $iterms { $iterm disconnect; $iterm connect $inner }
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm Y] connect $inner
             } else {
+                set named [$block findNet [$bterm getName]]
+                if {$named ne "NULL"} { $named rename port_buffer_net_$tag }
+                set inner [odb::dbNet_create $block [$bterm getName]]
                 $bterm disconnect
                 $bterm connect $inner
                 [$buffer findITerm A] connect $net

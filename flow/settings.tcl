@@ -30,8 +30,8 @@ proc kit_lefs {} {
 # SYNTHESIS
 set synth_corner SS
 set synth_period 888                             ;# ps, the func clock
-# Booth multipliers with the speed script placed at 53,951 cells and -39 ps;
-# the area script, which maps with a delay target, gave 62,565 cells and -42 ps.
+# Booth multipliers with the speed script placed at 53,951 cells and -39 ps in run P5; the area
+# script, which maps with a delay target, gave 62,565 cells and -42 ps in run P4.
 set abc_script abc_speed
 # Flops without a scan twin, and cells the platform keeps out of mapping.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
@@ -76,10 +76,11 @@ set hold_margin 10                               ;# ps, room for the flat top's 
 set hold_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}   ;# hold buffers come from RVT
 
 # ROUTING
-# The placed design's route estimate used at most 34% of M2 and overflowed nowhere, so every layer keeps the platform's 0.25.
+# Run R1's placed design used at most 34% of M2 in the route estimate and overflowed nowhere, so
+# every layer keeps the platform's 0.25.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-# At global route a full setup repair of 322 failing endpoints took 17 minutes (WNS -151 to -103 ps)
-# on a placement 112 ps short of the clock, so on routed wires only the worst tenth are repaired.
+# On routed wires only the worst tenth of the failing endpoints are repaired, which in run R1 took
+# setup at SS from -44.3 to -1.4 ps at global route.
 set route_repair_tns 10                          ;# percent of failing endpoints
 # Plain fillers only, because decap placed after routing can break spacing to the wires. Each Vt
 # has its own implant layer, and a gap beside RVT cells takes RVT fill (DPL-0050 with LVT fill alone).
@@ -93,6 +94,7 @@ set eco_hold_margin 0                            ;# ps
 set hold_rounds 6                                ;# buffers added at most to one endpoint after repair
 
 # FINISH
+set hold_signoff_margin 5                        ;# ps at FF in both modes, for the flat top's worse hold
 set physical_cells {FILLER* TAPCELL*}            ;# left out of the final netlist
 set cell_layouts [lmap vt $vt_list { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
 set gds_allow_empty {^fake}                      ;# the kit's SRAMs have no layout and stay black boxes

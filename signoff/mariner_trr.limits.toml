@@ -50,3 +50,9 @@ macro_mw = { fakeram_256x64 = 3.0, fakeregfile_64x64 = 2.5, fakeregfile_128x64 =
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 272
+
+# Outline fixed at RTL freeze: die 163.1 x 116.5 um (1.4:1), 54% utilization of the free area.
+[[goal]]
+figure = "die_area_um2"
+min = 19000.0
+max = 19002.5

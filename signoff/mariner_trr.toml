@@ -51,3 +51,70 @@ built = "build/flow/views/mariner_trr_*.lib"
 [[rebuilt]]
 committed = "views/mariner_trr.scan"
 built = "build/flow/views/mariner_trr.scan"
+
+# Faults for the project's own checks: each damages a copy and the check must fail on it.
+[[fault]]
+name = "floorplan_macro_in_keepout"
+build = "ODB_FILE=build/flow/3_place.odb DAMAGE=macro OUT_FILE=build/flow/3_place.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+command = "make check-floorplan"
+says = "FAIL line buffer LB"
+needs = ["build/flow/3_place.odb"]
+
+[[fault]]
+name = "floorplan_pin_on_wrong_edge"
+build = "ODB_FILE=build/flow/3_place.odb DAMAGE=pin OUT_FILE=build/flow/3_place.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+command = "make check-floorplan"
+says = "FAIL pin edges"
+needs = ["build/flow/3_place.odb"]
+
+[[fault]]
+name = "final_wire_over_keepout"
+build = "ODB_FILE=build/flow/6_final.odb DAMAGE=wire OUT_FILE=build/flow/6_final.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+command = "make check-final"
+says = "FAIL keepout_wires"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name = "gds_metal_in_keepout"
+# An M3 box at the keep-out's centre (40% of 163.1 um and 55% of 116.5 um).
+build = "$PYTHON_EXE scripts/damage_gds.py build/flow/6_final.gds mariner_trr 65.24 64.075 build/flow/6_final.gds"
+command = "make check-keepout-gds"
+says = "M3: 1 shapes in the keep-out"
+needs = ["build/flow/6_final.gds"]
+
+[[fault]]
+name = "hold_under_margin"
+build = "awk '$1 == \"hold_wns_fast_ps\" { $2 = 4 } { print }' build/flow/reports/finish_figures.txt > build/flow/reports/damaged.txt && mv build/flow/reports/damaged.txt build/flow/reports/finish_figures.txt"
+command = "make check-hold-margin"
+says = "under the margin"
+
+[[fault]]
+name = "xcheck_unwritten_line_buffer"
+patch = "tests/cases/faults/xcheck_mask.patch"
+command = "make xcheck"
+says = "after edge"
+release = true
+
+[[fault]]
+name = "xcheck_output_without_reset"
+patch = "tests/cases/faults/xcheck_reset.patch"
+command = "make xcheck"
+says = "after edge"
+release = true
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "ODB_FILE=build/flow/6_final.odb CHAINS_FILE=build/flow/scan_chains.txt OUT_FILE=build/flow/6_final.odb openroad -exit -no_init -threads 1 scripts/scan_shift_damage.tcl"
+command = "make scan-sim"
+says = "SCAN SHIFT FAIL 1 of 8 chains"
+needs = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name = "scan_polarity_wrong"
+build = "awk '$1 == \"chain\" && $2 == 0 { $4 = ($4 == \"true\") ? \"inverted\" : \"true\" } { print }' build/flow/scan_chains.txt > build/flow/damaged_chains.txt && mv build/flow/damaged_chains.txt build/flow/scan_chains.txt"
+command = "make scan-sim"
+says = "SCAN SHIFT FAIL 1 of 8 chains"
+needs = ["build/flow/6_final.odb"]
+release = true
