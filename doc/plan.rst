@@ -402,6 +402,8 @@ The block is placed from the data flow. Pixels enter on the west, pass the line 
      - x 77.24 um
      - the trajectory SRAM on the north edge and the kernel queue below it, each halo on the keep-out's edge
 
+The outline is one of the specification's limits from RTL freeze on: the sign-off holds the die area between 19,000 and 19,002.5 um2.
+
 The keep-out is a hard placement blockage with its rows removed, and an obstruction on M1 to M5, so no cell, rail, strap or via of those layers lies in it. Wires on M6 and M7 may cross it.
 
 Each channel between two line buffers holds 6 um of rows. A line buffer needs about 112 flops of capture, write data and address beside its pins, and its 64 inputs need hold buffers for the macro's 50 ps hold (DR-07). The pins of every line buffer face east, towards the vertical lanes between the two rows.
@@ -445,4 +447,11 @@ Clocking and scan
 
 One clock tree is built from ``clk`` at the middle of the south edge. Register groups of 16 to 64 flops are gated by ``trr_clock_gate``, which wraps the ICG cell, with the regional advance copy as enable and ``scan_en`` as test enable. The SRAM clock pins hang on the register tree, so the macros are clocked with the flops that feed them. Flops and the clock tree use LVT. SLVT is kept under 28% of cells, and RVT serves hold buffers.
 
-Synthesis maps every flop to a cell with a scan twin, and placement swaps them to SDFH and stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``, by location, balanced within one flop and ending near the south pins. SDFH has only an inverted output, so the chains may invert, and the scan chain description records the polarity of every chain. In ``shift`` the clock runs at 100 MHz with ``scan_en`` held high.
+Synthesis maps every flop to a cell with a scan twin, and placement swaps them to SDFH and stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``, by location, balanced within one flop and ending near the south pins. SDFH has only an inverted output, so the chains may invert, and the scan chain description records the polarity of every chain.
+
+The two modes share the tree and the port budgets count from its mean arrival at the registers. In ``func`` the clock runs at 888 ps and ``scan_en`` is held low by case analysis. In ``shift`` the clock runs at 100 MHz (10 ns) and ``scan_en`` is timed as data under the 3 ns budget of every port, so its paths to the scan flops and to the clock gates' test enable are checked for shift and for the capture cycle between shifts, at SS and at FF.
+
+Hold margin
+~~~~~~~~~~~
+
+The block signs off with at least 5 ps of hold slack at FF in both modes, on the extracted design. A flat timing run at the top sees hold 4 to 6 ps worse than the block alone (sign-off command help, section closing), and the SRAMs' hold requirements come from typical-only views. The flow repairs hold with a 10 ps margin on estimated parasitics at the clock tree and at global route, and the ECO stage repairs it again on the extracted parasitics of the routed design with a 7 ps margin, which leaves 2 ps for the change in extraction after the ECO's own route.

@@ -79,7 +79,10 @@ if signal_nets == 0 or vias < signal_nets:
 
 if errors:
     sys.exit("ERROR: no GDS written after the faults above")
-result.write(args.out)
+# No time stamps, so that a rebuild of the same layout gives the same file and checksum.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.out, options)
 print(f"wrote {args.out}")
 
 # PICTURE

@@ -88,9 +88,9 @@ set filler_masters [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILL
 
 # ECO
 set hold_buffer BUFx2_ASAP7_75t_R
-# The routed design is repaired only where it misses. Any repair sends the router over the whole
-# block again, about as long as the routing stage's own detailed route.
-set eco_hold_margin 0                            ;# ps
+# Hold is repaired again on the extracted parasitics, 2 ps above the block's sign-off margin for the
+# change in extraction after the ECO route. In run E3 a repair of six buffers routed in 13 minutes.
+set eco_hold_margin 7                            ;# ps
 set hold_rounds 6                                ;# buffers added at most to one endpoint after repair
 
 # FINISH
