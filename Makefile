@@ -124,10 +124,12 @@ $(GDS_STAMP): | $(FINISH_STAMP)
 	@touch $@
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics, constraints, the scan chain description, and one timing view a corner
-# (SS and FF), each written in a session of its own. The committed copies in views/ of the abstract,
-# the timing views and the scan chain description are compared with these by the sign-off's rebuilt check.
+# GDS, abstract, netlist, parasitics and the scan chain description, and for each mode its hand-off
+# constraints and one timing view a corner (SS and FF), each written in a session of its own. The committed
+# copies in views/ of the abstract, the timing views and the scan chain description are compared with these
+# by the sign-off's rebuilt check.
 VIEW_DIR := $(FLOW_DIR)/views
+VIEW_MODES := func shift
 VIEWS_HASH := $(shell { echo $(FINISH_HASH); cat flow/views.tcl; } | $(digest))
 VIEWS_STAMP := $(STAMP_DIR)/views.$(VIEWS_HASH)
 .PHONY: views
@@ -135,16 +137,45 @@ views: $(VIEWS_STAMP)
 
 $(VIEWS_STAMP): | $(GDS_STAMP)
 	@rm -f $(STAMP_DIR)/views.*
-	@for corner in lef slow fast; do \
-	    VIEW_DIR=$(VIEW_DIR) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/7_views_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/7_views_$$corner.log; exit 1; }; \
+	rm -rf $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) VIEW=lef $(OPENROAD) flow/views.tcl > $(LOG_DIR)/7_views_lef.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/7_views_lef.log; exit 1; }
+	@for mode in $(VIEW_MODES); do \
+	    for view in sdc slow fast; do \
+	        log=$(LOG_DIR)/7_views_$${mode}_$$view.log; \
+	        VIEW_DIR=$(VIEW_DIR) VIEW=$$view SDC_FILE=constraints/$$mode.sdc $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+	            || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
 	cp $(FLOW_DIR)/scan_chains.txt $(VIEW_DIR)/$(call kit_value,set design).scan
 	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/$(call kit_value,set design).gds
 	cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/$(call kit_value,set design).v
-	cp $(FLOW_DIR)/6_final.spef $(VIEW_DIR)/$(call kit_value,set design).spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+	# The hand-off parasitics lose the writer's date, so that a rebuild of one layout gives one checksum.
+	sed 's/^\*DATE .*/*DATE ""/' $(FLOW_DIR)/6_final.spef > $(VIEW_DIR)/$(call kit_value,set design).spef
 	@touch $@
+
+# ABSTRACT CHECK
+# Pins and obstructions of the abstract against the keep-out box: open on the implant layers, M1 to M5 and
+# the vias among them, obstructed on M6 and M7. The damaged copy has one M3 obstruction at the keep-out's
+# centre and must fail.
+ABSTRACT_FILE = $(VIEW_DIR)/$(call kit_value,set design).lef
+ABSTRACT_ARGS = $(call kit_value,set tech_lef) $(call kit_value,set design) $(call kit_value,set keepout_size) \
+    $(call kit_value,set keepout_center) $(call kit_value,lindex [set signal_layers] 1) $(call kit_value,set keepout_layers)
+.PHONY: check-abstract check-abstract-damaged
+check-abstract: | $(VIEWS_STAMP)
+	$(PYTHON_EXE) scripts/check_abstract.py $(ABSTRACT_FILE) $(ABSTRACT_ARGS)
+
+check-abstract-damaged: | $(VIEWS_STAMP)
+	@mkdir -p $(DAMAGE_DIR)
+	@cp $(ABSTRACT_FILE) $(DAMAGE_DIR)/abstract.lef
+	@scripts/damage_file.sh abstract $(DAMAGE_DIR)/abstract.lef
+	@$(PYTHON_EXE) scripts/check_abstract.py $(DAMAGE_DIR)/abstract.lef $(ABSTRACT_ARGS) > $(DAMAGE_DIR)/abstract.check 2>&1; \
+	    status=$$?; \
+	    grep -E '^FAIL' $(DAMAGE_DIR)/abstract.check; \
+	    if [ $$status -eq 0 ]; then echo "damage abstract: the check passed a damaged abstract"; exit 1; fi; \
+	    [ "$$(grep -c '^FAIL' $(DAMAGE_DIR)/abstract.check)" -eq 1 ] && grep -q '^FAIL M3: 1 shapes in the keep-out' $(DAMAGE_DIR)/abstract.check \
+	        || { echo "damage abstract: the check failed for another reason"; exit 1; }; \
+	    echo "damage abstract: caught"
 
 # KEEP-OUT ON THE GDS
 # Every M1 to M5 and V1 to V4 shape of the streamed layout, the router's patches included, against the
@@ -258,8 +289,8 @@ scan-sim-damaged: | $(PLACE_STAMP)
 	ODB_FILE=$(FLOW_DIR)/3_place.odb CHAINS_FILE=$(FLOW_DIR)/scan_chains.txt OUT_FILE=$(SCAN_DAMAGE_DIR)/swapped.odb \
 	    $(OPENROAD) -threads 1 scripts/scan_shift_damage.tcl > $(SCAN_DAMAGE_DIR)/swapped.log 2>&1 \
 	    || { tail -5 $(SCAN_DAMAGE_DIR)/swapped.log; exit 1; }
-	awk '$$1 == "chain" && $$2 == 0 { $$4 = ($$4 == "true") ? "inverted" : "true" } { print }' \
-	    $(FLOW_DIR)/scan_chains.txt > $(SCAN_DAMAGE_DIR)/polarity_chains.txt
+	cp $(FLOW_DIR)/scan_chains.txt $(SCAN_DAMAGE_DIR)/polarity_chains.txt
+	scripts/damage_file.sh polarity $(SCAN_DAMAGE_DIR)/polarity_chains.txt
 	@for damage in swap polarity; do \
 	    case $$damage in \
 	        swap) inputs="$(SCAN_DAMAGE_DIR)/swapped.odb $(FLOW_DIR)/scan_chains.txt"; chain=3 ;; \
@@ -284,10 +315,9 @@ check-hold-margin: | $(FINISH_STAMP)
 
 check-hold-margin-damaged: | $(FINISH_STAMP)
 	@mkdir -p $(DAMAGE_DIR)
-	@margin=$(call kit_value,set hold_signoff_margin); \
-	    awk -v slack=$$((margin - 1)) '$$1 == "hold_wns_fast_ps" { $$2 = slack } { print }' $(FLOW_DIR)/reports/finish_figures.txt \
-	        > $(DAMAGE_DIR)/finish_figures.txt; \
-	    scripts/check_hold_margin.sh $$margin $(DAMAGE_DIR)/finish_figures.txt $(FLOW_DIR)/reports/finish_shift_figures.txt \
+	@cp $(FLOW_DIR)/reports/finish_figures.txt $(DAMAGE_DIR)/finish_figures.txt
+	@scripts/damage_file.sh hold $(DAMAGE_DIR)/finish_figures.txt
+	@scripts/check_hold_margin.sh $(call kit_value,set hold_signoff_margin) $(DAMAGE_DIR)/finish_figures.txt $(FLOW_DIR)/reports/finish_shift_figures.txt \
 	        > $(DAMAGE_DIR)/hold_margin.check 2>&1; \
 	    status=$$?; \
 	    grep '^FAIL' $(DAMAGE_DIR)/hold_margin.check; \
@@ -320,8 +350,8 @@ check-final-damaged: | $(GDS_STAMP)
 # The sign-off command runs in the background while the own checks run one after another; each own
 # check runs even when an earlier one fails. The summary lists every verdict, and make fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-OWN_CHECKS := xcheck scan-sim check-final check-keepout-gds check-hold-margin own-checks-damaged check-final-damaged \
-    check-keepout-gds-damaged check-hold-margin-damaged
+OWN_CHECKS := xcheck scan-sim check-final check-keepout-gds check-hold-margin check-abstract own-checks-damaged \
+    check-final-damaged check-keepout-gds-damaged check-hold-margin-damaged check-abstract-damaged
 OWN_DIR := build/own-checks
 signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
 	@mkdir -p $(OWN_DIR) build/signoff; rm -f $(OWN_DIR)/summary.txt; status=0; \

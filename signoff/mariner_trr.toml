@@ -44,9 +44,18 @@ reason = "scan chains are stitched in placement; the RTL declares the ports and 
 committed = "views/mariner_trr.lef"
 built = "build/flow/views/mariner_trr.lef"
 
+# The timing views have one entry a mode, so that a mode missing from views/ is noticed.
 [[rebuilt]]
-committed = "views/mariner_trr_*.lib"
-built = "build/flow/views/mariner_trr_*.lib"
+committed = "views/mariner_trr_func_*.lib"
+built = "build/flow/views/mariner_trr_func_*.lib"
+
+[[rebuilt]]
+committed = "views/mariner_trr_shift_*.lib"
+built = "build/flow/views/mariner_trr_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/mariner_trr_*.sdc"
+built = "build/flow/views/mariner_trr_*.sdc"
 
 [[rebuilt]]
 committed = "views/mariner_trr.scan"
@@ -85,7 +94,7 @@ needs = ["build/flow/6_final.gds"]
 
 [[fault]]
 name = "hold_under_margin"
-build = "awk '$1 == \"hold_wns_fast_ps\" { $2 = 4 } { print }' build/flow/reports/finish_figures.txt > build/flow/reports/damaged.txt && mv build/flow/reports/damaged.txt build/flow/reports/finish_figures.txt"
+build = "scripts/damage_file.sh hold build/flow/reports/finish_figures.txt"
 command = "make check-hold-margin"
 says = "under the margin"
 
@@ -113,8 +122,14 @@ release = true
 
 [[fault]]
 name = "scan_polarity_wrong"
-build = "awk '$1 == \"chain\" && $2 == 0 { $4 = ($4 == \"true\") ? \"inverted\" : \"true\" } { print }' build/flow/scan_chains.txt > build/flow/damaged_chains.txt && mv build/flow/damaged_chains.txt build/flow/scan_chains.txt"
+build = "scripts/damage_file.sh polarity build/flow/scan_chains.txt"
 command = "make scan-sim"
 says = "SCAN SHIFT FAIL 1 of 8 chains"
 needs = ["build/flow/6_final.odb"]
 release = true
+
+[[fault]]
+name = "abstract_obstructs_keepout"
+build = "scripts/damage_file.sh abstract build/flow/views/mariner_trr.lef"
+command = "make check-abstract"
+says = "FAIL M3: 1 shapes in the keep-out"
