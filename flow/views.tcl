@@ -11,6 +11,8 @@ if {$view eq "lef"} {
     read_db $flow_dir/6_final.odb
     set lef_file $view_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
+    set shapes_file $flow_dir/views_abstract_shapes.lef
+    write_abstract_lef $shapes_file
 
     # KEEP-OUT BOX
     set block [ord::get_db_block]
@@ -24,8 +26,15 @@ if {$view eq "lef"} {
 
     # OPEN LAYERS
     # The top level places the process monitor in the keep-out and routes to it on M1 to M5, so
-    # the implant layers, those metals and the vias among them are left open there. M6 and above
-    # keep the bloated obstruction, because the block's own signal wires and straps cross the box.
+    # the implant layers, those metals and the vias among them are left open there. M8 and M9
+    # keep the bloated obstruction. On M6 and M7 the abstract shows the block's own wires and
+    # straps instead, so that the top can reach the keep-out from the block's edge on free tracks.
+    set routing_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} { lappend routing_layers [$layer getName] }
+    }
+    set first_shown [expr {[lsearch $routing_layers [lindex $keepout_layers end]] + 1}]
+    set shown_layers [lrange $routing_layers $first_shown [lsearch $routing_layers [lindex $signal_layers end]]]
     set open_layers {}
     foreach layer [[ord::get_db_tech] getLayers] {
         set type [$layer getType]
@@ -86,10 +95,47 @@ if {$view eq "lef"} {
             lappend edited "${indent}RECT  [join [lmap value $piece { microns $value $dbu }] " "] ;"
         }
     }
+    # SHAPES ON M6 AND M7
+    set handle [open $shapes_file]
+    set shape_lines {}
+    set in_obstruction 0
+    set layer ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && ![regexp {^\s*LAYER\s+(\S+)} $line -> layer] && $layer in $shown_layers} {
+            dict lappend shape_lines $layer $line
+        }
+    }
+    close $handle
+    foreach layer $shown_layers {
+        if {![dict exists $shape_lines $layer]} { error "abstract: no shapes of the block on $layer" }
+    }
+    set lines $edited
+    set edited {}
+    set in_obstruction 0
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        }
+        if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] && $layer in $shown_layers} {
+            lappend edited $line {*}[dict get $shape_lines $layer]
+            continue
+        }
+        if {$in_obstruction && $layer in $shown_layers && [regexp {^\s*(RECT|POLYGON)\M} $line]} continue
+        lappend edited $line
+    }
+
     set handle [open $lef_file w]
     puts $handle [join $edited "\n"]
     close $handle
     puts "abstract: keep-out [lmap value $keepout { microns $value $dbu }] open on $open_layers"
+    puts "abstract: the block's own shapes on $shown_layers"
     exit
 }
 

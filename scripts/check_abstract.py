@@ -14,8 +14,8 @@ def fail(message):
 
 # LAYERS
 # Open over the keep-out: every layer that is neither routing nor cut, the keep-out's routing layers,
-# and the cut layers that join only those. Obstructed over it: the routing layers above them up to the
-# top signal layer, where the block's own wires cross the box.
+# and the cut layers that join only those. Obstructed over it by the block's own shapes alone: the
+# routing layers above them up to the top signal layer, where the block's wires and straps cross the box.
 layer_types = []
 with open(tech_lef) as handle:
     name = None
@@ -134,12 +134,18 @@ for name in used_layers:
         failures += 1
     else:
         print(f"PASS {name}: open over the keep-out")
+# M6 and M7 show the block's own wires and straps over the box, and leave the rest of it free.
 for name in covered_layers:
-    if any(owner == "OBS" and layer == name and overlaps(box) for owner, layer, box in shapes):
-        print(f"PASS {name}: obstructed over the keep-out")
-    else:
+    over = [box for owner, layer, box in shapes if owner == "OBS" and layer == name and overlaps(box)]
+    whole = [box for box in over if box[0] <= keepout[0] and box[1] <= keepout[1] and keepout[2] <= box[2] and keepout[3] <= box[3]]
+    if not over:
         print(f"FAIL {name}: no obstruction over the keep-out")
         failures += 1
+    elif whole:
+        print(f"FAIL {name}: one obstruction covers the whole keep-out, so no track over it is free")
+        failures += 1
+    else:
+        print(f"PASS {name}: {len(over)} obstructions over the keep-out, the block's own shapes")
 
 if failures:
     print(f"ABSTRACT FAIL {failures} layers")
