@@ -29,12 +29,15 @@ if {$view eq "lef"} {
     # the implant layers, those metals and the vias among them are left open there. M8 and M9
     # keep the bloated obstruction. On M6 and M7 the abstract shows the block's own wires and
     # straps instead, so that the top can reach the keep-out from the block's edge on free tracks.
+    # M9 shows its straps alone too, since they end 2.15 um inside the die and the top's M9 straps
+    # must run in over that margin to join the supply pins.
     set routing_layers {}
     foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] eq "ROUTING"} { lappend routing_layers [$layer getName] }
     }
     set first_shown [expr {[lsearch $routing_layers [lindex $keepout_layers end]] + 1}]
     set shown_layers [lrange $routing_layers $first_shown [lsearch $routing_layers [lindex $signal_layers end]]]
+    lappend shown_layers $supply_pin_layer
     set open_layers {}
     foreach layer [[ord::get_db_tech] getLayers] {
         set type [$layer getType]
@@ -95,7 +98,7 @@ if {$view eq "lef"} {
             lappend edited "${indent}RECT  [join [lmap value $piece { microns $value $dbu }] " "] ;"
         }
     }
-    # SHAPES ON M6 AND M7
+    # SHAPES ON M6, M7 AND M9
     set handle [open $shapes_file]
     set shape_lines {}
     set in_obstruction 0
