@@ -326,6 +326,15 @@ check-hold-margin-damaged: | $(FINISH_STAMP)
 	        || { echo "damage hold margin: the check failed for another reason"; exit 1; }; \
 	    echo "damage hold margin: caught"
 
+# KEEP-OUT CROSSINGS
+# Signal nets, supply straps and free tracks above the keep-out on M6 to M9, for the integration notes.
+# The script fails on a database without routed signal wires or with an M1 to M5 wire in the box.
+.PHONY: keepout-tracks
+keepout-tracks: | $(FINISH_STAMP)
+	ODB_FILE=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/keepout_tracks.tcl 2>&1 \
+	    | grep -E '^(KEEPOUT|M[0-9]|FAIL|Error)' | tee $(FLOW_DIR)/reports/keepout_tracks.txt; \
+	    exit $${PIPESTATUS[0]}
+
 # FULL SIGN-OFF
 # The command's own verdict, with the project's own checks beside it.
 .PHONY: check-final check-final-damaged signoff
