@@ -200,10 +200,14 @@ check-keepout-gds-damaged: | $(GDS_STAMP)
 	    echo "damage keepout: caught"
 
 # LAYOUT PICTURE
-# runs/layout.png is a copy of this picture of the recorded run's GDS.
+# Two pictures of the finished database: the routing with macros and keep-out (runs/layout.png is a copy
+# of it for the recorded run), and the cells coloured by unit.
 .PHONY: picture
-picture: | $(GDS_STAMP)
-	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/reports/layout.png
+picture: | $(FINISH_STAMP)
+	$(OPENROAD) flow/picture_data.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/layout_picture.py --data $(FLOW_DIR)/reports/picture_data.txt --def $(FLOW_DIR)/6_final.def \
+	    --lef $(call kit_value,kit_lefs) --layout $(FLOW_DIR)/reports/layout.png --units $(FLOW_DIR)/reports/layout_units.png \
+	    >> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # FLOORPLAN CHECK
 check-floorplan: | $(PLACE_STAMP)
