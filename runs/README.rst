@@ -223,9 +223,21 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +0.8 (FF)
      - 0
      - 0 (sign-off routing and DRC)
+   * - E3
+     - 61fe126
+     - d30070e
+     - ECO on the F2 routed database with the clock routing rule dropped and a 7 ps hold margin: six hold buffers, 13 nets routed
+     - 3
+     - 56,011
+     - 53.31%
+     - +6.32
+     - 0
+     - +7.35 (FF)
+     - 0
+     - 0 after 3 passes
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F2 layout (M2 to M7), drawn by ``flow/layout_picture.py`` (``make picture``).
 
 From R3 on, timing is from extracted parasitics; the F1 and F2 figures are the sign-off command's (``signoff.csv`` holds F2's), the others OpenROAD's.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``.
