@@ -154,6 +154,11 @@ $(VIEWS_STAMP): | $(GDS_STAMP)
 	sed 's/^\*DATE .*/*DATE ""/' $(FLOW_DIR)/6_final.spef > $(VIEW_DIR)/$(call kit_value,set design).spef
 	@touch $@
 
+# The release notes list these checksums of the hand-off set.
+.PHONY: checksums
+checksums: | $(VIEWS_STAMP)
+	cd $(VIEW_DIR) && sha256sum $$(ls | sort)
+
 # ABSTRACT CHECK
 # Pins and obstructions of the abstract against the keep-out box: open on the implant layers, M1 to M5 and
 # the vias among them, obstructed on M6 and M7. The damaged copy has one M3 obstruction at the keep-out's
