@@ -54,7 +54,7 @@ ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/rou
 # ECO stage cannot finish; its hash differs, so a later build with the ECO redoes every stage after it.
 ECO ?= run
 ECO_HASH := $(shell { echo $(ROUTE_HASH) $(ECO); $(call settings,ECO); cat flow/eco.tcl; } | $(digest))
-FINISH_HASH := $(shell { echo $(ECO_HASH); $(call settings,FINISH); cat flow/finish.tcl flow/macro_liberty.py; } | $(digest))
+FINISH_HASH := $(shell { echo $(ECO_HASH); $(call settings,FINISH); cat flow/finish.tcl flow/final_timing.tcl flow/macro_liberty.py; } | $(digest))
 GDS_HASH := $(shell { echo $(FINISH_HASH); cat flow/gds.py; } | $(digest))
 
 CTS_STAMP := $(STAMP_DIR)/cts.$(CTS_HASH)
@@ -109,7 +109,10 @@ endif
 $(FINISH_STAMP): | $(ECO_STAMP)
 	@rm -f $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
 	$(OPENROAD) flow/finish.tcl > $(LOG_DIR)/6_finish.log 2>&1 || { tail -20 $(LOG_DIR)/6_finish.log; exit 1; }
-	$(call shift_report,finish,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final.spef)
+	@for mode in func shift; do \
+	    MODE_SDC=constraints/$$mode.sdc $(OPENROAD) flow/final_timing.tcl > $(LOG_DIR)/6_timing_$$mode.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/6_timing_$$mode.log; exit 1; }; \
+	done
 	python3 flow/macro_liberty.py --out $(FLOW_DIR)/lib $(MACRO_LIBS)
 	@touch $@
 
@@ -317,21 +320,21 @@ scan-sim-damaged: | $(PLACE_STAMP)
 # HOLD MARGIN
 # The finished design's hold slack at FF in func and in shift, on its extracted parasitics, against the
 # block's sign-off hold margin. The damaged copy lowers the func figure to 1 ps under the margin and must fail.
-HOLD_FIGURES = $(FLOW_DIR)/reports/finish_figures.txt $(FLOW_DIR)/reports/finish_shift_figures.txt
+HOLD_FIGURES = $(FLOW_DIR)/reports/final_func_figures.txt $(FLOW_DIR)/reports/final_shift_figures.txt
 .PHONY: check-hold-margin check-hold-margin-damaged
 check-hold-margin: | $(FINISH_STAMP)
 	scripts/check_hold_margin.sh $(call kit_value,set hold_signoff_margin) $(HOLD_FIGURES)
 
 check-hold-margin-damaged: | $(FINISH_STAMP)
 	@mkdir -p $(DAMAGE_DIR)
-	@cp $(FLOW_DIR)/reports/finish_figures.txt $(DAMAGE_DIR)/finish_figures.txt
-	@scripts/damage_file.sh hold $(DAMAGE_DIR)/finish_figures.txt
-	@scripts/check_hold_margin.sh $(call kit_value,set hold_signoff_margin) $(DAMAGE_DIR)/finish_figures.txt $(FLOW_DIR)/reports/finish_shift_figures.txt \
+	@cp $(FLOW_DIR)/reports/final_func_figures.txt $(DAMAGE_DIR)/final_func_figures.txt
+	@scripts/damage_file.sh hold $(DAMAGE_DIR)/final_func_figures.txt
+	@scripts/check_hold_margin.sh $(call kit_value,set hold_signoff_margin) $(DAMAGE_DIR)/final_func_figures.txt $(FLOW_DIR)/reports/final_shift_figures.txt \
 	        > $(DAMAGE_DIR)/hold_margin.check 2>&1; \
 	    status=$$?; \
 	    grep '^FAIL' $(DAMAGE_DIR)/hold_margin.check; \
 	    if [ $$status -eq 0 ]; then echo "damage hold margin: the check passed a damaged figure"; exit 1; fi; \
-	    grep -q "^FAIL $(DAMAGE_DIR)/finish_figures.txt: hold at FF" $(DAMAGE_DIR)/hold_margin.check \
+	    grep -q "^FAIL $(DAMAGE_DIR)/final_func_figures.txt: hold at FF" $(DAMAGE_DIR)/hold_margin.check \
 	        || { echo "damage hold margin: the check failed for another reason"; exit 1; }; \
 	    echo "damage hold margin: caught"
 

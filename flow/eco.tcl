@@ -3,8 +3,16 @@ source [file dirname [info script]]/corners.tcl
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # DESIGN
-read_built_design $flow_dir/5_route.odb $::env(SDC_FILE)
+# The parasitics come before the constraints, because the port budgets count from the mean clock
+# arrival that the constraints measure when they are read. Read the other way round, the budgets
+# counted from another register and put rst_n's hold at FF 3 ps above the sign-off's (run F3a).
+read_corners
+read_db $flow_dir/5_route.odb
 foreach corner {slow fast} { read_spef -corner $corner $flow_dir/5_route.spef }
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 foreach pattern $dont_use { set_dont_use [get_lib_cells $pattern] }
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -94,7 +94,7 @@ needs = ["build/flow/6_final.gds"]
 
 [[fault]]
 name = "hold_under_margin"
-build = "scripts/damage_file.sh hold build/flow/reports/finish_figures.txt"
+build = "scripts/damage_file.sh hold build/flow/reports/final_func_figures.txt"
 command = "make check-hold-margin"
 says = "under the margin"
 
