@@ -122,3 +122,63 @@ Each row is a failing case found in the plan before design work, in ordinary ope
      - medium
      - Yaw in 2^-16 rad, zone offset in pixels, and the product scaled to 1/256 pixel by floor((Y x O + 128) / 256) before it is added to the deviation.
      - bench ``arith`` (yaw scaling)
+
+Review of the signed-off block
+------------------------------
+
+A second review read the block of run F2 as a top-level team reads a hand-off. Its findings did not change the RTL's function, so the RTL stayed frozen and the fixes went into the constraints, the flow and the hand-off views, with one rebuild (run F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-01
+     - ``func`` held ``scan_en`` at 0 and ``shift`` at 1 by case analysis, so no path from ``scan_en`` to a scan flop's SE pin or a clock gate's test enable was timed in any mode, and the timing views had no arc on ``scan_en``. A late ``scan_en`` before a capture edge would have gone unseen here and at the top.
+     - serious
+     - ``shift`` times ``scan_en`` as data under the 3 ns port budget, with no case analysis, so shift and capture at 100 MHz are both timed. The hand-off has timing views for each mode.
+     - shift reports of the ``scan_en`` paths at SS and FF in run F3, sign-off ``slack`` in ``shift``
+   * - RV-02
+     - The abstract obstructed the whole die on every layer, the implant layers and M1 to M5 included, so the top could neither place the process monitor in the keep-out nor route to it there.
+     - serious
+     - The abstract leaves the keep-out open on the placement and implant layers, on M1 to M5 and on V1 to V4. On M6 and M7 it shows the block's own wires and straps instead of one obstruction, so the top can reach the keep-out on free tracks of those layers from the block's edge.
+     - ``make check-abstract`` (fails on the abstract of run F2), sign-off ``rebuilt``
+   * - RV-03
+     - Hold at FF was +0.8 ps in run F2, on ``u_traj_buffer.address[7]_reg`` to the trajectory SRAM's ``addr_in[7]``, whose hold requirement comes from a typical-only view. The 10 ps margin of the clock tree stage did not reach sign-off, and a flat top sees hold 4 to 6 ps worse.
+     - medium
+     - The specification states a sign-off hold margin of 5 ps at FF in both modes, and the ECO stage repairs hold on extracted parasitics with a 7 ps margin.
+     - ``make check-hold-margin`` (fails on run F2), run F3
+   * - RV-04
+     - The ECO stage could not route. The router started on the routed database reported 770 M1 and M2 spacing markers after its first pass and removed none (run E2), also on the unchanged database.
+     - medium
+     - The markers all joined the clock tree's root nets, which carry the tree's double-spacing rule, to the rails at their drivers' pins. The ECO stage drops that rule before its route.
+     - run E3 (six hold buffers routed to 0 markers in 12.5 minutes), the ECO stage of run F3
+   * - RV-05
+     - The hand-off constraints sourced the sign-off tool's procedures from a path of the build machine, so a top level that read them failed or had to guess the clock latency.
+     - medium
+     - Self-contained constraints for ``func`` and ``shift``, written from the finished design with the port budgets as numbers at the block's clock arrival.
+     - hand-off views of run F3, read in a fresh OpenSTA session
+   * - RV-06
+     - Nothing pinned down which layout was handed over, since the GDS, netlist and parasitics are rebuilt and not committed.
+     - medium
+     - The release notes give the SHA-256 of the release build's GDS, netlist and parasitics, and the GDS is written without time stamps. A clean rebuild of the release commit gives the same checksums.
+     - release notes, reproduction run
+   * - RV-07
+     - The routed picture showed mostly the M6 and M7 straps, and the macro names were clipped.
+     - minor
+     - Pictures of the final design with macro outlines and names and the keep-out, one coloured by unit.
+     - ``make picture``, pictures in runs/
+   * - RV-08
+     - The own checks' damaged copies ran only as make targets, so the sign-off's ``faults`` check had nothing to judge.
+     - minor
+     - A fault entry for each damaged copy in the sign-off configuration, the slow ones at a release only.
+     - sign-off ``faults``
+   * - RV-09
+     - The placement step that adds port buffers left the port's name on the net that feeds an output buffer, and the ECO stage renamed it after routing.
+     - minor
+     - The placement step gives the port's name to the buffer's output net, and the ECO stage no longer renames.
+     - sign-off ``structure`` and ``equiv`` in run F3

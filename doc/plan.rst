@@ -454,4 +454,4 @@ The two modes share the tree and the port budgets count from its mean arrival at
 Hold margin
 ~~~~~~~~~~~
 
-The block signs off with at least 5 ps of hold slack at FF in both modes, on the extracted design. A flat timing run at the top sees hold 4 to 6 ps worse than the block alone (sign-off command help, section closing), and the SRAMs' hold requirements come from typical-only views. The flow repairs hold with a 10 ps margin on estimated parasitics at the clock tree and at global route, and the ECO stage repairs it again on the extracted parasitics of the routed design with a 7 ps margin, which leaves 2 ps for the change in extraction after the ECO's own route.
+The block signs off with at least 5 ps of hold slack at FF in both modes, on the extracted design. A flat timing run at the top sees hold 4 to 6 ps worse than the block alone (sign-off command help, section closing), and the SRAMs' hold requirements come from typical-only views. The flow repairs hold with a 10 ps margin on estimated parasitics at the clock tree and at global route, and the ECO stage repairs it again on the extracted parasitics of the routed design with a 7 ps margin, which leaves 2 ps for the change in extraction after the ECO's own route. Every timing session on the extracted design reads the parasitics before the constraints, as the sign-off does, because the port budgets count from the mean clock arrival that the constraints measure when they are read.

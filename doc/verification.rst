@@ -123,6 +123,10 @@ The project's own checks
 - ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
 - ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
 - The same script on the final database (``make check-final``) holds the specification's targets that the sign-off tool does not measure: utilization by the specification's formula (DR-08), the placed-cell count against the planned 50,000 within a fifth (DR-18), SLVT at most 28% of cells, no cell and no M1 to M5 shape of any net in the keep-out (signal wires read segment by segment and via by via from each net's wire, router patches judged on the GDS by ``make check-keepout-gds``), pins on their edges and on M4 or M5, the scan chains, and no signal wire above M7. ``make check-final-damaged`` runs it on a copy of the final database with an added signal wire across the keep-out on M3 that goes on up to M8, and passes only if both the keep-out and the layer items fail. An earlier version of the layer item stopped reading a wire at its first patch, and it had never run on a routed database.
+- ``scripts/check_hold_margin.sh`` (``make check-hold-margin``) holds the finished design's hold slack at FF in ``func`` and ``shift``, from the finish stage's reports on the extracted parasitics, to the block's sign-off margin of 5 ps. It failed on the F2 build (+0.83 ps in both modes), and ``make check-hold-margin-damaged`` shows it failing on a copy of the figures 1 ps under the margin.
+- ``scripts/check_abstract.py`` (``make check-abstract``) reads the abstract and fails on any pin or obstruction over the keep-out on the implant layers, M1 to M5 and V1 to V4, and on M6 or M7 without an obstruction there or with one that covers the whole box. It failed on the abstract of run F2 (13 layers) and passes on the abstract written from the F2 database by the current views stage. ``make check-abstract-damaged`` shows it failing on a copy with one M3 obstruction at the keep-out's centre.
+- ``scripts/keepout_tracks.tcl`` (``make keepout-tracks``) counts what crosses above the keep-out for the integration notes. It failed on a database that could not be read, on the placed database (no routed signal wires) and on a routed copy with an M3 wire across the box. A truncated database made OpenROAD crash and hang in its stack-trace handler, which the script does not guard against.
+- The sign-off configuration has a fault for each damaged copy above (``[[fault]]``), made by the same damage scripts (``scripts/damage_floorplan.tcl``, ``scripts/damage_gds.py``, ``scripts/scan_shift_damage.tcl``, ``scripts/damage_file.sh`` and two patches in ``tests/cases/faults/``). The four-state, scan and final-wire faults run at a release only, because each takes minutes.
 - The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
 
 Four-state and scan shift simulations
@@ -135,15 +139,17 @@ Four-state and scan shift simulations
 Full sign-off run
 -----------------
 
-The full sign-off of the frozen design is run F2 (sign-off at commit e74e935, on the routed database of a clean clone at the 163.1 x 116.5 um outline), which ended SIGNOFF PASS with 28 checks passing. The bench passed all twelve runs on the RTL and on both netlists (gatesim, 24 of 24, from random starts and from all ones), coverage stayed at 100% of lines and branches, and mutants at 29 of 30 and 19 of 20. The final netlist was proved equal to the synthesized one with ``scan_en`` at 0. The ``rtl`` check matched every register of the RTL, with 622 of its 16,575 compare points resting on 20,000 random cycles rather than a proof.
+The full sign-off of the frozen design is run F3 (sign-off at commit c179562, on the block rebuilt from a clean clone), which ended SIGNOFF PASS with 29 checks passing. The bench passed all twelve runs on the RTL and on both netlists (gatesim, 24 of 24, from random starts and from all ones), coverage stayed at 100% of lines and branches, and mutants at 29 of 30 and 19 of 20. The final netlist was proved equal to the synthesized one with ``scan_en`` at 0. The ``rtl`` check matched every register of the RTL, with 622 of its 16,575 compare points resting on 20,000 random cycles rather than a proof. ``faults`` caught the five faults planted in the project's own checks that run outside a release (floorplan macro, floorplan pin, GDS keep-out, hold margin, abstract).
 
-The first sign-off of that build (F2a) failed ``structure``, ``equiv`` and ``rtl`` on four outputs that the block also reads (``m_ref_tlast``, ``m_ref_tuser``, ``m_ref_tvalid``, ``traj_ready``). The written netlist joined each output buffer's input net to the port, because that net still carried the port's name. The database was connected correctly, and the ECO stage now gives each port's net its port's name back. The earlier run F1, on the first-estimate outline, had found 4 RTL registers that synthesis removes as constants (``readback_data[31]`` and ``yaw_sum[24]`` of the along-scan splat units), and the RTL no longer stores them.
+The first sign-off of that build (F3a) showed hold +4.67 ps at FF on ``rst_n``, under the 5 ps margin, where the flow's own report had +7.44 ps. The flow read the constraints before the parasitics, so its port budgets counted from another register than the sign-off's. The ECO stage and the finish stage's timing now read the parasitics first, and F3 ends at +7.36 ps by the sign-off in both modes.
 
-The project's own checks of the F2 build all passed: ``make xcheck``, ``make scan-sim`` (on the final netlist, eight chains, 896 shift cycles at 10 ns), ``make check-final`` (utilization 53.30%, 56,005 cells, SLVT 7.78%, keep-out, pins, chains and layers), ``make check-keepout-gds``, and the damaged copies of each, which failed as they must.
+The earlier runs F1 and F2 found four RTL registers that synthesis removes as constants (``readback_data[31]`` and ``yaw_sum[24]`` of the along-scan splat units), which the RTL no longer stores, and four outputs that the written netlist joined to their buffers' inputs, which the placement step now prevents by naming the nets.
+
+The project's own checks of the F3 build all passed: ``make xcheck``, ``make scan-sim`` (on the final netlist, eight chains, 896 shift cycles at 10 ns), ``make check-final`` (utilization 53.31%, 56,013 cells, SLVT 7.78%, keep-out, pins, chains and layers), ``make check-keepout-gds``, ``make check-hold-margin`` (+7.36 ps in both modes), ``make check-abstract``, and the damaged copies of each, which failed as they must.
 
 Not run
 -------
 
-- The ECO stage's router on a change in a full build. In run E2 it was started on the routed database for one net, reported 770 M1 and M2 spacing markers after its first pass over the whole block, removed none in the next and was stopped. The router gives the same 770 markers when it is started on the unchanged routed database, so they are not caused by the ECO's change. The ECO stage therefore repairs only real misses, and in F2 it had none.
+- The five slow faults (four-state run, scan shift, final wire) outside a release; the release run covers them.
 - DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.

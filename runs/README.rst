@@ -235,9 +235,21 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +7.35 (FF)
      - 0
      - 0 after 3 passes
+   * - F3
+     - 61fe126
+     - d30070e (to routing), 9a8f1e6 (ECO on), c179562 (views)
+     - rebuild for the review of F2 and its sign-off: SIGNOFF PASS, 29 checks, ECO of 8 hold buffers routed (the first sign-off, F3a at 435d74d, failed ``rebuilt`` and showed hold +4.7 ps on ``rst_n``)
+     - 3
+     - 56,013
+     - 53.31%
+     - +6.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
 
-P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F2 layout (M2 to M7), drawn by ``flow/layout_picture.py`` (``make picture``).
+P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F3 layout and ``layout_units.png`` its cells coloured by unit, both drawn by ``flow/layout_picture.py`` from the final database and DEF (``make picture``).
 
-From R3 on, timing is from extracted parasitics; the F1 and F2 figures are the sign-off command's (``signoff.csv`` holds F2's), the others OpenROAD's.
+From R3 on, timing is from extracted parasitics; the F1, F2 and F3 figures are the sign-off command's (``signoff.csv`` holds F3's), the others OpenROAD's.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``.

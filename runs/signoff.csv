@@ -1,15 +1,15 @@
 name,figure,value
 mariner_trr,bench_cycles_per_line,272
 mariner_trr,bench_paced_cycles_per_line,284.38
-mariner_trr,cell_area_um2,7240.37
+mariner_trr,cell_area_um2,7240.95
 mariner_trr,core_area_um2,17789.1
 mariner_trr,die_area_um2,19001.2
 mariner_trr,excepted_endpoints,0
-mariner_trr,exceptions,2
-mariner_trr,hold_slack_ns,0.000827
+mariner_trr,exceptions,1
+mariner_trr,hold_slack_ns,0.007364
 mariner_trr,period_ns,0.888
-mariner_trr,power_mw,39.0971
-mariner_trr,setup_slack_ns,0.006333
+mariner_trr,power_mw,39.098
+mariner_trr,setup_slack_ns,0.006235
 mariner_trr,synth_cells,47781
-mariner_trr,timed_endpoints,21884
-mariner_trr,wire_length_um,217065
+mariner_trr,timed_endpoints,27130
+mariner_trr,wire_length_um,217094
