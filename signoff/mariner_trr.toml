@@ -64,21 +64,21 @@ built = "build/flow/views/mariner_trr.scan"
 # Faults for the project's own checks: each damages a copy and the check must fail on it.
 [[fault]]
 name = "floorplan_macro_in_keepout"
-build = "ODB_FILE=build/flow/3_place.odb DAMAGE=macro OUT_FILE=build/flow/3_place.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+build = "FLOW_DIR=build/flow ODB_FILE=build/flow/3_place.odb DAMAGE=macro OUT_FILE=build/flow/3_place.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
 command = "make check-floorplan"
 says = "FAIL line buffer LB"
 needs = ["build/flow/3_place.odb"]
 
 [[fault]]
 name = "floorplan_pin_on_wrong_edge"
-build = "ODB_FILE=build/flow/3_place.odb DAMAGE=pin OUT_FILE=build/flow/3_place.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+build = "FLOW_DIR=build/flow ODB_FILE=build/flow/3_place.odb DAMAGE=pin OUT_FILE=build/flow/3_place.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
 command = "make check-floorplan"
 says = "FAIL pin edges"
 needs = ["build/flow/3_place.odb"]
 
 [[fault]]
 name = "final_wire_over_keepout"
-build = "ODB_FILE=build/flow/6_final.odb DAMAGE=wire OUT_FILE=build/flow/6_final.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+build = "FLOW_DIR=build/flow ODB_FILE=build/flow/6_final.odb DAMAGE=wire OUT_FILE=build/flow/6_final.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
 command = "make check-final"
 says = "FAIL keepout_wires"
 needs = ["build/flow/6_final.odb"]
