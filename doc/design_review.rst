@@ -166,7 +166,7 @@ A second review read the block of run F2 as a top-level team reads a hand-off. I
      - Nothing pinned down which layout was handed over, since the GDS, netlist and parasitics are rebuilt and not committed.
      - medium
      - The release notes give the SHA-256 of the release build's GDS, netlist and parasitics, and the GDS is written without time stamps. A clean rebuild of the release commit gives the same checksums.
-     - release notes, reproduction run
+     - release notes, run F4 (all eleven checksums equal to F3's)
    * - RV-07
      - The routed picture showed mostly the M6 and M7 straps, and the macro names were clipped.
      - minor

@@ -6,7 +6,7 @@ Release 1.0 is the block of sign-off run F3, built by ``make signoff`` from a cl
 Hand-off set
 ------------
 
-The GDS, netlist and parasitics are not kept in the repository. They are named here by their SHA-256, as ``make checksums`` prints them for ``build/flow/views/`` of the release build. The abstract, the timing views, the constraints and the scan chain description are also committed in ``views/``, where the sign-off's ``rebuilt`` check holds them equal to the built ones. The GDS is written without time stamps and the parasitics without the writer's date, so that a rebuild of the same layout can give the same checksums.
+The GDS, netlist and parasitics are not kept in the repository. They are named here by their SHA-256, as ``make checksums`` prints them for ``build/flow/views/`` of the release build. The abstract, the timing views, the constraints and the scan chain description are also committed in ``views/``, where the sign-off's ``rebuilt`` check holds them equal to the built ones. The GDS is written without time stamps and the parasitics without the writer's date, so that a rebuild of the same layout gives the same checksums (run F4).
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,8 @@ Rebuilding the release
 ----------------------
 
 ``make signoff`` in a clean clone of the release commit rebuilds every stage and runs the sign-off and the project's own checks. ``make checksums`` then prints the checksums above.
+
+Run F4 did this for release 1.0 (tag ``v1.0``, commit 51ed9f6) with ``SIGNOFF_FLAGS=--release``, in 125 minutes. It ended SIGNOFF PASS as a release, with every fault caught and every main figure equal to F3's, and its eleven hand-off files have the checksums listed above.
 
 Open at release
 ---------------

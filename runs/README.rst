@@ -247,9 +247,21 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +7.4 (FF)
      - 0
      - 0 (sign-off routing and DRC)
+   * - F4
+     - 61fe126
+     - 51ed9f6 (``v1.0``)
+     - release run of 1.0 from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 31 checks, every figure and every hand-off checksum equal to F3's
+     - 3
+     - 56,013
+     - 53.31%
+     - +6.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F3 layout and ``layout_units.png`` its cells coloured by unit, both drawn by ``flow/layout_picture.py`` from the final database and DEF (``make picture``).
 
-From R3 on, timing is from extracted parasitics; the F1, F2 and F3 figures are the sign-off command's (``signoff.csv`` holds F3's), the others OpenROAD's.
+From R3 on, timing is from extracted parasitics; the F1 to F4 figures are the sign-off command's (``signoff.csv`` holds F3's), the others OpenROAD's.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``, ``f4_release.rst``.
