@@ -110,7 +110,7 @@ Each row is a failing case found in the plan before design work, in ordinary ope
    * - DR-20
      - Only a reset started a swath. A second swath after 1000 lines and three closing copies began at line 1003, put a closing copy on the output, read the first swath's records for 255 lines (each clamped to +768) and lost the top-edge replication.
      - serious
-     - SWATH_START in CONTROL. At the next line start it restarts the line count, the record fill counter, the line history and the three-line output suppression, as a reset does.
+     - SWATH_START in CONTROL. At the next line start it restarts the swath's line number, the record fill counter, the line history and the three-line output suppression, as a reset does.
      - bench ``swaths``
    * - DR-21
      - A reset after the TLAST of line 99 and before line 100: the ingress, waiting for a TLAST, dropped all of line 100, and line 101 was paired with record 100 from then on, with no status bit. Resuming on a TLAST also rendered with the configuration that the reset cleared.
@@ -126,7 +126,7 @@ Each row is a failing case found in the plan before design work, in ordinary ope
 Review of the signed-off block
 ------------------------------
 
-A second review read the block of run F2 as a top-level team reads a hand-off. Its findings did not change the RTL's function, so the RTL stayed frozen and the fixes went into the constraints, the flow and the hand-off views, with one rebuild (run F3).
+A second review read the block of run F2 as a top-level team reads a hand-off. Its findings did not change the RTL's function, so the RTL stayed frozen and the fixes went into the constraints, the flow and the hand-off views, with one rebuild (run F3). RV-10 concerns the documents alone.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,48 @@ A second review read the block of run F2 as a top-level team reads a hand-off. I
      - minor
      - The placement step gives the port's name to the buffer's output net, and the ECO stage no longer renames.
      - sign-off ``structure`` and ``equiv`` in run F3
+   * - RV-10
+     - The README and the release notes called release 1.0 tag ``v1.0``, but the repository as delivered holds no tag, so that name leads nowhere.
+     - minor
+     - The README and the release notes name releases by commit. Release 1.0 is commit 51ed9f6.
+     - README and release notes
+
+Release 1.1
+-----------
+
+The line count readback of release 1.1 changes the architecture, so it got the same review, against the requirements and the released specification and RTL, with cases worked through the change. The fixes are in the specification (sections Configuration registers, Swath start, Configuration unit and Release 1.1), in the ECO stage and in the release 1.1 tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ECO-01
+     - Release 1.0 has 5,117 scan flops in chains of 640 (true) and 639 (inverted), cut as stripes by x, and 226 of the configuration unit's 259 flops are in chains 5 and 6. Stitched by location, the 24 new flops make those chains about 651 long against 639, which fails the chain balance target. The scan shift simulation then finds 5,141 scan cells against 5,117 described and stops, and the scan view handed to the top no longer fits the layout.
+     - serious
+     - The chains stay within one flop of each other (five of 643 and three of 642), even where a chain must run to the configuration unit and back. The chain description and its polarities are traced again from the ECO database and handed over as the scan view of release 1.1. The scan view of release 1.0 is unchanged.
+     - the ECO run record E4 in runs/, the floorplan and scan check and ``make scan-sim`` on the ECO database, and the 1.1 scan view under ``rebuilt`` in run F5
+   * - ECO-02
+     - The change first hung the count on the active copies' clock gate, but the configuration unit has none. Its active copies are flops with load multiplexers on ungated leaves. On the nearest existing leaf, 24 more clock pins (about 11 fF) would move that leaf and every sink on it by about 7 ps at FF and 14 ps at SS (estimates), against hold at FF 2.4 ps above the 5 ps margin and 6.2 ps of setup slack in run F3. The ECO stage also drops the clock tree's routing rule from every clock net because its repairs touch no clock net, which no longer holds.
+     - medium
+     - The load multiplexers count in the size of the change. The new flops hang on a new leaf buffer beside them, fed from a clock net above the leaves, so no existing leaf's load changes. The routing rule of the changed clock nets is set in the ECO script with a written reason.
+     - the ECO run record E4 in runs/ (latency of the new sinks, largest latency change at an existing sink), setup and hold in run F5
+   * - ECO-03
+     - The specification's Swath start section said that the line count restarts at 0 at the first line of a swath, and DR-20 said that SWATH_START restarts it as a reset does. In the swaths case, whose second swath starts with SWATH_START before line 13 after reset, a testbench written from the specification expects a LINE_COUNT readback of 0 in that packet, and the design answers 13.
+     - medium
+     - The count within a swath is now the swath's line number (Swath start, DR-20). The LINE_COUNT row states that it runs on across swaths.
+     - bench ``swaths`` on the release 1.1 vectors, with a LINE_COUNT readback in the packet that writes SWATH_START
+   * - ECO-04
+     - With a count that changes when the active copies do and a reset value of 0, the start of line 0 steps it to 1 at the edge that ends phase 0. The readback of the first configuration packet after reset, answered from phase 1, returns 0x85000001 instead of 0x85000000.
+     - medium
+     - The count resets to 0xFFFFFF, which is never read because every answer follows a line start.
+     - bench ``config`` and ``reset_midline`` on the release 1.1 vectors, with a LINE_COUNT readback in the first configuration packet after reset and in the one after a reset in mid-line
+   * - ECO-05
+     - The packet before line 5 of the config case writes 0x05, the bench's only write to an unknown address. With 0x05 known, the read of 0x7F in the same packet still sets BAD_ADDRESS, so the expected output does not change. The write rule loses its test unnoticed, and a mutant that leaves 0x05 out of the address decode would survive.
+     - medium
+     - That write moves to another unknown address (0x06). An existing case gains a gap with only a write and a readback of 0x05, followed by a STATUS readback that must show BAD_ADDRESS clear. The bench keeps its twelve runs.
+     - bench on the release 1.1 vectors: ``config`` with the write to 0x06, and the gap that writes and reads 0x05

@@ -130,3 +130,13 @@ Where requests meet
      - Events and clears take effect in stream order. A line's own SHORT_LINE or LONG_LINE event is seen by the readbacks of the following lines.
    * - SWATH_START and the line in flight
      - The write takes effect at the next line start, and the three lines after it give no output. The last three output lines of the previous swath therefore leave only if that swath ended with its three closing copies.
+   * - LINE_COUNT readback and the line start
+     - The count steps at the line start, at the edge where the active copies load, and the requests of a gap are answered from phase 1 of the next line. The value answered is therefore the count of the line whose phase 1 answers it, so every LINE_COUNT request in the gap before line n returns n, with lines counted from the last reset. A request in the first configuration packet after reset returns 0 (readback word 0x85000000). Stalls do not change this, because the count steps and the answers are read in advance cycles only.
+   * - LINE_COUNT readback and SWATH_START
+     - SWATH_START does not restart LINE_COUNT. A LINE_COUNT request in the packet that writes SWATH_START, before or after the write, returns the count of the line after the packet. That line is line 0 of the new swath, but its count is 0 only if it is also the first line after reset.
+   * - LINE_COUNT and a reset in mid-line
+     - The reset restarts the count, and requests whose line has not started are lost. The pixel packets dropped after the reset, the rest of the interrupted line among them, are not lines and do not count. The first line after the configuration packet that follows the reset has the count 0, so a LINE_COUNT request in that packet returns 0.
+   * - Write to 0x05
+     - The write is ignored and sets no status bit. A LINE_COUNT request in the same gap, before or after the write, returns the count.
+
+The LINE_COUNT rows hold for release 1.1. Release 1.0 (commit 51ed9f6) has no LINE_COUNT, and 0x05 is an unknown address there, so a write or a readback of it sets BAD_ADDRESS and such a readback returns 0. In the first configuration packet after reset a readback of 0x05 therefore gives the word 0x85000000 in both releases, and only a STATUS readback placed after it tells them apart, by BAD_ADDRESS.

@@ -5,12 +5,14 @@ Mariner-TRR renders the reference image that one 512-pixel sensor tap sees throu
 
 The block is one flat ASAP7 level, ``mariner_trr``, on one clock, ``clk``, at 1.125 GHz (888 ps), closed at SS, 0.63 V, 100 C. It holds eight SRAM macros. The number of column zones is the parameter ``ZONES`` (2 to 8), set to 3 because that brings the placed block nearest to 50,000 cells (50,915 placed cells in run P7). The reference model in ``model/`` follows this document at every rounding, and the testbench compares the RTL with it beat for beat.
 
+This document describes release 1.1. Release 1.0 (commit 51ed9f6) has the same function without the LINE_COUNT register, and section Release 1.1 says how the one is made from the other.
+
 Throughout this document, ``floor`` rounds towards minus infinity, ``>>>`` is an arithmetic shift, and ``signed24(x)`` takes the 24-bit value ``x mod 2^24`` as a two's complement number.
 
 Normal operation
 ----------------
 
-A swath starts with a configuration packet on the reference input. Then the renderer sends lines of 512 pixels, and the trajectory source sends one record for each line. We number the lines of a swath from 0. While input line n streams in, output line n - 3 leaves on the east, so the first three input lines of a swath give no output. The swath ends with three more lines, each a copy of its last line, and three more records, so that a swath of N lines gives exactly N output lines. Lines before line 0 are taken as copies of line 0, and the three closing copies give the bottom edge the same replication.
+A swath starts with a configuration packet on the reference input. Then the renderer sends lines of 512 pixels, and the trajectory source sends one record for each line. We number the lines of a swath from 0, and call that number the swath's line number. While input line n streams in, output line n - 3 leaves on the east, so the first three input lines of a swath give no output. The swath ends with three more lines, each a copy of its last line, and three more records, so that a swath of N lines gives exactly N output lines. Lines before line 0 are taken as copies of line 0, and the three closing copies give the bottom edge the same replication.
 
 With neighbours that never leave a gap inside a line, the block takes one line every 272 cycles. This rate is set by kernel synthesis and does not depend on ``ZONES``.
 
@@ -61,7 +63,7 @@ Trajectory record
      - yaw Y, two's complement
      - 2^-16 rad
 
-Records are paired with lines in order: the k-th record accepted after reset belongs to the k-th line rendered after reset, across swaths. A line starts only once its record has arrived. Pixel packets that the block drops after a reset (below) take no record.
+Records are paired with lines in order: the k-th record accepted after reset belongs to the k-th line rendered after reset, across swaths. A line starts only once its record has arrived. Pixel packets that the block drops after a reset (below) take no record. In release 1.1, LINE_COUNT reads back the place of a line's record in this order, counted from 0.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -70,7 +72,7 @@ Every beat of a configuration packet is one command. Bit 31 selects a readback r
 
 Writes go to the shadow copy of a register. At the start of every line, each shadow copy is moved to the active copy, so a packet placed between lines n - 1 and n applies from line n on, whatever the timing of the trajectory.
 
-A readback request placed between input lines n - 1 and n is answered between output lines n - 4 and n - 3 (where these exist) with one beat, which carries both ``m_ref_tuser`` and ``m_ref_tlast``. Its bits [31:24] repeat the request's bits [31:24], and bits [23:0] hold the active value of the register for line n, zero-extended. At most four requests are answered per gap. A fifth and later request in the same gap is dropped and sets READBACK_OVERFLOW. A request whose line n never starts (because a reset comes first) is never answered.
+A readback request placed between input lines n - 1 and n is answered between output lines n - 4 and n - 3 (where these exist) with one beat, which carries both ``m_ref_tuser`` and ``m_ref_tlast``. Its bits [31:24] repeat the request's bits [31:24], and bits [23:0] hold the active value of the register for line n, zero-extended. For LINE_COUNT, n counts the lines since the last reset, across swaths, so a request placed between lines n - 1 and n returns n, and a request in the first configuration packet after reset returns the word 0x85000000. At most four requests are answered per gap. A fifth and later request in the same gap is dropped and sets READBACK_OVERFLOW. A request whose line n never starts (because a reset comes first) is never answered.
 
 Configuration registers
 -----------------------
@@ -108,13 +110,18 @@ Configuration registers
      - [9:0]
      - 768
      - Deviation limit of the cross-scan unit, 1/256 pixel.
+   * - 0x05
+     - LINE_COUNT
+     - [23:0]
+     - 0xFFFFFF, never read
+     - Read only, in release 1.1. Its active value for line n is the number of lines started since the last reset before line n, modulo 2^24, which is the index of the trajectory record that line n takes. It runs on across swaths. Release 1.0 (commit 51ed9f6) does not have it.
    * - 0x08 + z
      - ZONE_OFFSET z
      - [15:0]
      - 0
      - Column offset of zone z from the yaw axis, signed, in pixels. Exists for z < ZONES.
 
-Bits beyond a register's width are ignored on writes and read as 0, and the data bits of a readback request are ignored. A write or a readback of any other address sets BAD_ADDRESS, and such a readback returns 0. A readback request that is dropped for overflow still sets BAD_ADDRESS if its address is unknown.
+Bits beyond a register's width are ignored on writes and read as 0, and the data bits of a readback request are ignored. A write to LINE_COUNT is ignored and sets no status bit. Address 0x05 is a known address in release 1.1, so a readback of it does not set BAD_ADDRESS either. A write or a readback of any other address sets BAD_ADDRESS, and such a readback returns 0. In release 1.0 this holds for 0x05 as well. A readback request that is dropped for overflow still sets BAD_ADDRESS if its address is unknown.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -239,7 +246,7 @@ Swaths and reset
 Swath start
 ~~~~~~~~~~~
 
-A swath starts at the line after a write of SWATH_START, and at the first line after reset. At that line the line count restarts at 0, the records of the earlier swath are no longer used (stages before line 0 read as on-path), the line history of the vertical pass is cleared (lines before line 0 are copies of line 0), and the first three lines give no output. Configuration and status carry over. A second swath therefore needs no reset: after the three closing copies of the first swath, the renderer sends a configuration packet with SWATH_START set and then the new lines.
+A swath starts at the line after a write of SWATH_START, and at the first line after reset. At that line the swath's line number restarts at 0, the records of the earlier swath are no longer used (stages before line 0 read as on-path), the line history of the vertical pass is cleared (lines before line 0 are copies of line 0), and the first three lines give no output. Configuration and status carry over, and LINE_COUNT runs on, because SWATH_START does not restart it. A second swath therefore needs no reset: after the three closing copies of the first swath, the renderer sends a configuration packet with SWATH_START set and then the new lines.
 
 Reset of the block
 ~~~~~~~~~~~~~~~~~~
@@ -248,10 +255,10 @@ Reset of the block
 
 - Every register takes its reset value, the sticky status clears, pending readback requests are lost, and no record or line is held.
 - From the edge after ``rst_n`` is sampled low until the reset has reached every control register, ``s_ref_tready``, ``traj_ready`` and ``m_ref_tvalid`` are low. Every transfer that completes before the reset has reached every control register is dropped, and beats that were in flight are lost. An output beat that completes before ``m_ref_tvalid`` falls is a correct beat of the stream before the reset.
-- The first beat accepted after reset starts a packet. Pixel packets are dropped until a configuration packet has been accepted whole, so a reset in mid-line drops the rest of that line and the lines after it. Dropped packets are not lines, so they take no record and set no status bit.
-- The line after that configuration packet is line 0 of a new swath, and the first record accepted after reset is its record.
+- The first beat accepted after reset starts a packet. Pixel packets are dropped until a configuration packet has been accepted whole, so a reset in mid-line drops the rest of that line and the lines after it. Dropped packets are not lines, so they take no record, set no status bit and do not count in LINE_COUNT.
+- The line after that configuration packet is line 0 of a new swath, its LINE_COUNT is 0, and the first record accepted after reset is its record.
 
-This is the contract with the neighbours. After a reset of the block alone, the renderer must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values, and the trajectory source restarts with the record of the first line after that packet. Neither stream carries a line number, so the block cannot check this.
+This is the contract with the neighbours. After a reset of the block alone, the renderer must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values, and the trajectory source restarts with the record of the first line after that packet. Neither stream carries a line number, so the block cannot check this. In release 1.1 system software can, by comparing LINE_COUNT with the trajectory source's own count of records.
 
 Implementation
 --------------
@@ -309,6 +316,13 @@ Line sequencer
 ~~~~~~~~~~~~~~
 
 The sequencer counts advance cycles from phase 0 and rests at phase 271. At the edge that ends phase 271 it raises ``line_start`` when the ingress reports line ready and the record is present, so consecutive lines start exactly 272 advance cycles apart when nothing waits. ``line_start`` changes only at advance edges, so it is high in exactly one advance cycle. ``swath_start`` rises with it for the first line after reset and when SWATH_START was written since the previous line start.
+
+Configuration unit
+~~~~~~~~~~~~~~~~~~
+
+The configuration unit has no clock gate. Its shadow and active copies are flops with load multiplexers on ungated clock leaves. The active copies load at the edge that ends the advance cycle in which ``line_start`` is high, so phase 0 of a line still runs on the previous values, and the readbacks of the gap before the line are read from phase 1 on.
+
+In release 1.1, LINE_COUNT is one 24-bit count built the same way, from 24 flops with load multiplexers and an incrementer. It steps at the edge where the active copies load, and it needs no shadow copy because nothing writes it. Its reset value of 0xFFFFFF is never read, because every readback is read after a line start has stepped the count. A reset value of 0 would read as 1 for line 0. The count adds no port, no memory and no path between units.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -455,3 +469,24 @@ Hold margin
 ~~~~~~~~~~~
 
 The block signs off with at least 5 ps of hold slack at FF in both modes, on the extracted design. A flat timing run at the top sees hold 4 to 6 ps worse than the block alone (sign-off command help, section closing), and the SRAMs' hold requirements come from typical-only views. The flow repairs hold with a 10 ps margin on estimated parasitics at the clock tree and at global route, and the ECO stage repairs it again on the extracted parasitics of the routed design with a 7 ps margin, which leaves 2 ps for the change in extraction after the ECO's own route. Every timing session on the extracted design reads the parasitics before the constraints, as the sign-off does, because the port budgets count from the mean clock arrival that the constraints measure when they are read.
+
+Release 1.1
+-----------
+
+Release 1.1 adds LINE_COUNT to release 1.0 (commit 51ed9f6) and changes nothing else in the function. It is made as a functional ECO on the finished database of release 1.0, not by a rebuild. The RTL, flow scripts, reference model, test vectors and testbench of release 1.0 stay as they are, so ``make`` still rebuilds release 1.0, and its hand-off set must keep the checksums of its release notes. The changes of release 1.1 to the RTL, the model, the vectors and the testbench are patches in ``eco/``, which make applies to a copy under ``build/``.
+
+The ECO is a scripted stage on the final database of release 1.0. New cells go into free sites, and no placed cell of release 1.0 is moved or removed. Fill is the exception, because it covers every free site after routing, so the stage takes it out and places it again around the new cells. Only the changed nets are routed.
+
+Release 1.1 has its own sign-off configuration, ``signoff/mariner_trr_eco.toml``. It reads the same locked limits, holds the ports, pins, pin order, outline and placement of release 1.0 in a ``[frozen]`` table, and sets its own goals on the size of the change. Equivalence is judged against a synthesis of the patched RTL. Timing keeps the margins of release 1.0: setup at SS in ``func``, and hold at FF with at least 5 ps in both modes (section Hold margin).
+
+Clock
+~~~~~
+
+The new flops hang on a new clock leaf buffer placed beside them and fed from an existing clock net above the leaves, so no leaf of release 1.0 changes its load. Run F3 left 6.2 ps of setup slack at SS and a hold slack at FF only 2.4 ps above the 5 ps margin, and 24 more clock pins on an existing leaf would move the clock arrival of every sink on that leaf. The latency of the new sinks and the largest change of latency at an existing sink are reported from the ECO database in the run record of the ECO.
+
+The ECO stage of release 1.0 drops the clock tree's double-spacing rule before its route, because its repairs touch no clock net and the finished clock wires already meet the default rules (run E3). The new leaf and the net that feeds it are changed clock nets, so the ECO script sets their routing rule and gives its reason.
+
+Scan
+~~~~
+
+The 24 new flops join the chains so that these stay within one flop of each other, even where a chain must run to the configuration unit and back. This gives 5,141 scan flops in five chains of 643 and three of 642. The polarity of a chain changes with its length, so the scan chain description is traced again from the ECO database and handed over as the scan view of release 1.1. The scan view of release 1.0 stays as it was.

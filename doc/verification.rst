@@ -153,3 +153,107 @@ Not run
 - The five slow faults (four-state run, scan shift, final wire) outside a release; the release run covers them.
 - DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 adds LINE_COUNT at address 0x05. Its model, vector and testbench changes are patches in ``eco/``, which ``make eco-source`` applies with the RTL patch to a fresh copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` under ``build/eco/src/``, so the release's files stay as they are. The model resets the count to 0xFFFFFF, steps it at every line start and answers 0x05 from it. Address 0x05 is known, and a write to it changes nothing. The testbench checks registers only through the model's readback beats, so its one change is the folder it reads the vectors from. The bench keeps its twelve runs, and the new readbacks sit in gaps of existing cases. The ``workload`` and ``arith`` vectors are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 25 43
+
+   * - Case
+     - Gap
+     - Readbacks (expected)
+     - Checks
+   * - ``config``
+     - before line 0, after a dropped pixel packet
+     - LINE_COUNT (0x85000000)
+     - first packet after reset, and a dropped packet is not a line (ECO-04)
+   * - ``config``
+     - before line 7
+     - write of 0x05, LINE_COUNT (0x85000007), then STATUS (0x81000000)
+     - the write is ignored and sets no BAD_ADDRESS (ECO-05)
+   * - ``config``
+     - before line 8
+     - write of 0x0B alone, STATUS (0x81000004)
+     - a write to an unknown address sets BAD_ADDRESS, cleared again before line 9
+   * - ``config``
+     - before line 10, with SWATH_START
+     - LINE_COUNT (0x8500000A)
+     - the count runs on across swaths
+   * - ``config``
+     - before line 17
+     - 0x7E alone (0xFE000000), STATUS (0x8100000C)
+     - a readback of an unknown address sets BAD_ADDRESS
+   * - ``swaths``
+     - before lines 0 and 13, both with SWATH_START
+     - LINE_COUNT (0x85000000, 0x8500000D)
+     - first packet after reset, and no restart at the second swath (ECO-03)
+   * - ``reset``
+     - first packet of each segment, and one later gap in segments 0 to 2
+     - LINE_COUNT (0x85000000, then 2, 1 and 4)
+     - after a reset in mid-line (``reset_midline``, segment 1), right after TLAST (segment 2) and with a dropped whole packet (segment 3) (ECO-04)
+   * - ``history``
+     - before line 256
+     - LINE_COUNT (0x85000100)
+     - the carry into bit 8
+
+The write to 0x05 in the gap before line 5 of ``config`` now goes to 0x06. That gap also reads 0x7F and the missing zone, so the write rule and the read rule of BAD_ADDRESS each mask the other there, as they did in release 1.0. The gaps before lines 8 and 17 test each rule alone. The model's unit tests gain two values, a LINE_COUNT readback sequence and the wrap from 0xFFFFFF to 0.
+
+Results of the eco-bench run of this change (``signoff run signoff/mariner_trr_eco.toml --only lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 runs pass
+   * - cycles per line, gapless and paced
+     - 272 and 284.38, as in release 1.0
+   * - coverage
+     - 100% of lines (587) and 100% of branches (270), no exclusion
+   * - mutants
+     - 29 of 30 over all modules (one more proved equivalent) and 20 of 20 in control logic (one set aside by the command's rule), bars 26 and 14
+
+The survivor is bit 7 of the line buffer's beat index, inverted, which release 1.0 also left and which is equivalent by reasoning (section Results). The mutant set aside is bit 7 of the trajectory fill counter's reset value, the other survivor of release 1.0. No drawn mutant fell on the count, its address decode or its answer.
+
+We therefore tried the new readbacks on ten mutants of ``trr_config.sv`` made by hand in a scratch copy, each run through all twelve runs outside the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing runs
+   * - count reset to 0
+     - ``config``, ``swaths``, ``history``, ``traj_queue``, ``reset_stall``, ``reset_midline``
+   * - 0x05 left out of the known addresses
+     - ``config``, ``swaths``, ``traj_queue``, ``reset_stall``, ``reset_midline``
+   * - count restarted at a swath start
+     - ``config``, ``swaths``
+   * - a write to 0x05 loads the count
+     - ``config``
+   * - readback of 0x05 returns 0
+     - ``config``, ``swaths``, ``history``, ``traj_queue``, ``reset_stall``, ``reset_midline``
+   * - readback of bits [7:0] only, or no carry into bit 8
+     - ``history``
+   * - BAD_ADDRESS set by readbacks only, or by writes only
+     - ``config`` (before the gaps before lines 8 and 17 were added, none)
+   * - count steps on ``line_start`` without ``advance_kernel``
+     - none
+
+The last one is equivalent by reasoning. The two differ only if the advance is low in phase 0, while ``line_start`` is high. ``line_start`` rises only at an advance edge, and the advance falls two edges after the FIFO reaches six entries or the ingress starves. The FIFO takes no beat from phase 269 to phase 1, and no line is being taken in phases 270 and 271, so neither can happen in time. A probe in the same scratch copy found no cycle with ``line_start`` high and the advance low in any of the twelve runs. The release 1.0 RTL run against the 1.1 vectors fails ``config``, ``swaths``, ``history``, ``traj_queue``, ``reset_stall`` and ``reset_midline`` and passes the six others.
+
+The project's own checks of release 1.1:
+
+- ``make eco-vectors`` regenerates the 18 vector files from the patched model and compares them with the copy (CHECK PASS), then runs the model's 18 unit tests. One readback word of ``config.out`` changed from 0x85000007 to 0x85000008 made it fail, and so did a model without 0x05 among the known addresses (one unit test and three vector files).
+- ``make eco-source`` stops on a patch that does not apply exactly, and leaves no copy behind. We saw this with an edited ``bench.patch``.
+- ``make eco-xcheck`` runs the four-state simulation on the patched RTL (XCHECK PASS, 1,792 of 1,792 beats, control outputs known from edge 3). It reads the release's workload vectors and four-state testbench, so it first checks that the copy's workload vectors are the release's. ``make eco-xcheck-damaged`` shows it failing on the patched RTL without the zero-forcing of unwritten line buffers and with an output slice that has lost its reset.
+
+Not run or not checked in release 1.1:
+
+- The line count's reset in four-state simulation. A copy whose ``line_count`` lost its reset passed ``make eco-xcheck``, because the workload case reads no register back. Run by hand on the 1.1 ``reset`` case, the four-state testbench showed the unknown count in the first readback (``85xxxxxx``). That testbench counts pixel beats only, so it failed the undamaged RTL there too, on the four readback beats.
+- The wrap of the count at 2^24 in the RTL, which needs 16.7 million lines. The model's wrap is a unit test.
+- Gate-level simulation, equivalence and the layout checks of release 1.1, which belong to its full sign-off run.
