@@ -13,7 +13,19 @@ parser.add_argument("--lef", nargs="+", required=True, help="technology LEF firs
 parser.add_argument("--layout", required=True, help="PNG of the routing with macros and keep-out")
 parser.add_argument("--units", required=True, help="PNG of the cells coloured by unit")
 parser.add_argument("--width", type=int, default=1000, help="pixels, the units picture adds its legend")
+parser.add_argument("--mark", metavar="REGEX", help="Python regex searched in the instance names, escapes removed")
+parser.add_argument("--mark-label", default="ECO cells", help="legend text of the marked instances")
+parser.add_argument("--marked", help="PNG of the layout picture with the marked instances on top")
 args = parser.parse_args()
+if args.mark is not None and not args.marked:
+    parser.error("--mark needs --marked, the PNG that the marked instances are drawn in")
+if args.marked and args.mark is None:
+    parser.error("--marked needs --mark, the regex of the instances to draw")
+if args.mark is not None:
+    try:
+        mark = re.compile(args.mark)
+    except re.error as error:
+        parser.error(f"--mark {args.mark!r} is not a Python regex: {error}")
 
 # DATABASE FIGURES
 pins = []
@@ -36,6 +48,14 @@ with open(args.data) as handle:
             cells[int(fields[0])] = (fields[1].replace("\\", ""), db.DBox(*map(float, fields[3:])))
         elif kind == "net":
             nets.append([pin.split(":") for pin in fields[1:]])
+
+# MARKED INSTANCES
+# Fill, taps and decaps are left out of the data and cannot be marked.
+if args.mark is not None:
+    marked = [box for name, box in list(cells.values()) + macros if mark.search(name)]
+    if not marked:
+        sys.exit(f"ERROR: --mark {args.mark!r} matches no instance in {args.data}")
+    print(f"{len(marked)} instances match {args.mark!r}")
 
 # UNIT OF EVERY CELL
 # Flops, macros and clock gates keep their hierarchical names, and a clock tree buffer carries the
@@ -141,6 +161,10 @@ class Picture:
 
     def lines(self, count):
         return count * line_pixels / self.scale
+
+    def add_style(self, name, style):
+        self.styles[name] = style
+        self.layers[name] = self.layout.layer(len(self.styles), 0)
 
     def shape(self, style, shape):
         self.top.shapes(self.layers[style]).insert(shape)
@@ -312,6 +336,23 @@ draw_macros(picture)
 key = "    ".join(f"{label} {unit}" for label, unit in macro_key)
 picture.text("text", key, die.center().x, die.bottom - picture.lines(2.7))
 picture.save(args.layout, view_box)
+
+
+# MARKED PICTURE
+# The layout picture again, with the marked instances drawn last, over the routing and the macros.
+# A standard cell is about 1 px by 1.4 px at this scale, so each marked box is grown to 4 px, which
+# keeps a solid core of at least 3 px after anti-aliasing.
+if args.mark is not None:
+    marked_colour = 0x0a32e6
+    picture.add_style("marked", (marked_colour, marked_colour, SOLID, 0))
+    smallest = 4 / scale
+    for box in marked:
+        picture.shape("marked", box.enlarged(max(0, smallest - box.width()) / 2, max(0, smallest - box.height()) / 2))
+    swatch = db.DBox(0, -picture.lines(0.35), picture.lines(1.1), picture.lines(0.35))
+    y = die.top + picture.lines(1)
+    picture.shape("marked", swatch.moved(die.left, y))
+    picture.text("text", f"{args.mark_label} ({len(marked)})", die.left + swatch.width() + picture.letters(0.6), y, "left")
+    picture.save(args.marked, view_box)
 
 
 # UNITS PICTURE
