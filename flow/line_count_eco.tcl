@@ -75,8 +75,9 @@ proc new_cell {kind name pins} {
 }
 proc new_net {name} { return [odb::dbNet_create $::block $name] }
 proc output_net {inst} { return [[$inst findITerm Y] getNet] }
+# A net never shares its driver's name, since the SPEF reader takes "name:node" for a pin of the instance.
 proc gate {kind name inputs} {
-    set net [new_net $name]
+    set net [new_net ${name}_out]
     dict set inputs Y $net
     new_cell $kind $name $inputs
     return $net
@@ -400,7 +401,7 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
     puts "hold round $round: [llength $pins] endpoints under $eco_hold_margin ps"
     if {![llength $pins]} break
     foreach pin $pins {
-        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name line_count_hold -net_name line_count_hold
+        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name line_count_hold -net_name line_count_hold_out
         incr hold_buffers
     }
 }
@@ -428,6 +429,80 @@ foreach net [signal_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# WIRES OVER THE NEW CELLS
+# A release wire on M1 or M2 across a new cell's pins or its M2 obstruction must move, but the router
+# moves a net only along its guides, and an unchanged net has none. In run E4, 314 markers between the
+# new flops and such wires stayed through 64 passes. Those nets lose their wires here, so that the
+# incremental global route gives them guides.
+proc wire_boxes {net} {
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous {}
+    set layer ""
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch $op {
+            0 - 1 - 2 - 3 {
+                set layer [[$decoder getLayer] getName]
+                set previous {}
+            }
+            4 - 5 {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $previous]} {
+                    lassign $previous x0 y0
+                    lassign $point x1 y1
+                    lappend boxes [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+                }
+                set previous $point
+            }
+            6 - 7 {
+                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                lassign $previous x y
+                lappend boxes [list [[$via getBottomLayer] getName] $x $y $x $y]
+                set layer [[$decoder getLayer] getName]
+            }
+        }
+    }
+    return $boxes
+}
+set margin [expr {round(0.1 * $dbu)}]
+set bucket_size [expr {round(2.0 * $dbu)}]
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact -sorted $release_names [$inst getName]] >= 0} continue
+    set box [$inst getBBox]
+    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set bx [expr {[lindex $grown 0] / $bucket_size}]} {$bx <= [lindex $grown 2] / $bucket_size} {incr bx} {
+        for {set by [expr {[lindex $grown 1] / $bucket_size}]} {$by <= [lindex $grown 3] / $bucket_size} {incr by} {
+            dict lappend buckets $bx,$by $grown
+        }
+    }
+}
+set crossing 0
+foreach net [signal_nets] {
+    if {[$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach box [wire_boxes $net] {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer ni {M1 M2}} continue
+        for {set bx [expr {$x0 / $bucket_size}]} {!$hit && $bx <= $x1 / $bucket_size} {incr bx} {
+            for {set by [expr {$y0 / $bucket_size}]} {!$hit && $by <= $y1 / $bucket_size} {incr by} {
+                if {![dict exists $buckets $bx,$by]} continue
+                foreach cell [dict get $buckets $bx,$by] {
+                    lassign $cell cx0 cy0 cx1 cy1
+                    if {$x0 <= $cx1 && $cx0 <= $x1 && $y0 <= $cy1 && $cy0 <= $y1} { set hit 1; break }
+                }
+            }
+        }
+        if {$hit} break
+    }
+    if {!$hit} continue
+    odb::dbWire_destroy [$net getWire]
+    incr crossing
+    incr touched
+}
+puts "nets over new cells routed again: $crossing"
 puts "nets to route: $touched"
 global_route -end_incremental -congestion_report_file $report_dir/line_count_congestion.rpt
 global_connect
@@ -520,6 +595,7 @@ puts "chain lengths: $lengths"
 extract_design $flow_dir/5_eco.spef
 set figures [design_figures]
 dict set figures eco_touched_nets $touched
+dict set figures eco_nets_over_new_cells $crossing
 dict set figures eco_added_cells [expr {[dict get $figures cells] - $cells_before}]
 dict set figures router_drc_markers $markers
 dict set figures hold_buffers $hold_buffers
