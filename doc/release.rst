@@ -54,7 +54,7 @@ Rebuilding the release
 
 ``make signoff`` in a clean clone of the release commit rebuilds every stage and runs the sign-off and the project's own checks. ``make checksums`` then prints the checksums above.
 
-Run F4 did this for release 1.0 (tag ``v1.0``, commit 51ed9f6) with ``SIGNOFF_FLAGS=--release``, in 125 minutes. It ended SIGNOFF PASS as a release, with every fault caught and every main figure equal to F3's, and its eleven hand-off files have the checksums listed above.
+Run F4 did this for release 1.0 (commit 51ed9f6) with ``SIGNOFF_FLAGS=--release``, in 125 minutes. It ended SIGNOFF PASS as a release, with every fault caught and every main figure equal to F3's, and its eleven hand-off files have the checksums listed above.
 
 Open at release
 ---------------

@@ -11,7 +11,12 @@ ECO_SYNTH_HASH := $(shell { $(call settings,SYNTHESIS); echo $(RTL_FILES); cat f
 LINE_COUNT_HASH := $(shell { echo $(FINISH_HASH); $(call settings,ECO); cat flow/line_count_eco.tcl eco/rtl.patch; } | $(digest))
 ECO_SYNTH_STAMP := $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_HASH)
 LINE_COUNT_STAMP := $(ECO_DIR)/stamps/line_count.$(LINE_COUNT_HASH)
-ECO_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_STAMP=$(LINE_COUNT_STAMP)
+# In the second make the stages up to routing are the release's own, so that none of them runs on
+# build/eco/flow, and the ECO stage is this one.
+ECO_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_STAMP=$(LINE_COUNT_STAMP) \
+    SYNTH_STAMP=$(RELEASE_DIR)/stamps/synth.$(SYNTH_HASH) FLOORPLAN_STAMP=$(RELEASE_DIR)/stamps/floorplan.$(FLOORPLAN_HASH) \
+    PLACE_STAMP=$(RELEASE_DIR)/stamps/place.$(PLACE_HASH) CTS_STAMP=$(RELEASE_DIR)/stamps/cts.$(CTS_HASH) \
+    ROUTE_STAMP=$(RELEASE_DIR)/stamps/route.$(ROUTE_HASH)
 
 .PHONY: eco-synth eco-layout eco-finish eco-gds eco-views
 eco-synth: $(ECO_SYNTH_STAMP)
@@ -26,6 +31,8 @@ $(ECO_SYNTH_STAMP): | eco-source
 	@touch $@
 
 # The gate-level change on release 1.0's finished database, its time and peak memory kept beside it.
+# The second make has the release's rule for this stamp, which it finds made.
+ifneq ($(ECO_STAMP),$(LINE_COUNT_STAMP))
 $(LINE_COUNT_STAMP): | $(RELEASE_FINISH_STAMP)
 	@rm -f $(ECO_DIR)/stamps/line_count.* $(ECO_DIR)/stamps/finish.* $(ECO_DIR)/stamps/gds.* $(ECO_DIR)/stamps/views.*
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/stamps $(ECO_DIR)/reports
@@ -38,6 +45,7 @@ $(LINE_COUNT_STAMP): | $(RELEASE_FINISH_STAMP)
 	    || { tail -20 $(ECO_DIR)/logs/5_line_count_shift.log; exit 1; }
 	@grep -E 'Elapsed|Maximum resident' $(ECO_DIR)/reports/line_count_resources.txt
 	@touch $@
+endif
 
 eco-finish eco-gds eco-views: eco-%: $(LINE_COUNT_STAMP)
 	@$(ECO_MAKE) $*

@@ -389,34 +389,54 @@ foreach inst $held { $inst setDoNotTouch 0 }
 # HOLD
 # Each endpoint under the ECO margin at FF, scan inputs included, gets one RVT buffer at its pin in
 # every round. Only buffers are added, so no release cell is resized or moved by the hold repair.
-free_scan_enable
-set hold_buffers 0
-for {set round 0} {$round < $hold_rounds} {incr round} {
-    tee -quiet -variable text [list report_checks -path_delay min -scenes fast -slack_max $eco_hold_margin \
+proc hold_pins {} {
+    free_scan_enable
+    tee -quiet -variable text [list report_checks -path_delay min -scenes fast -slack_max $::eco_hold_margin \
         -group_path_count 1000 -format end]
+    hold_scan_enable
     set pins {}
     foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \(} $text] {
-        if {$slack < $eco_hold_margin} { lappend pins [sta::find_pin $name] }
+        if {$slack < $::eco_hold_margin} { lappend pins [sta::find_pin $name] }
     }
+    return $pins
+}
+proc buffer_hold_pins {pins} {
+    foreach pin $pins {
+        insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name line_count_hold -net_name line_count_hold_out
+        incr ::hold_buffers
+    }
+}
+set hold_buffers 0
+for {set round 0} {$round < $hold_rounds} {incr round} {
+    set pins [hold_pins]
     puts "hold round $round: [llength $pins] endpoints under $eco_hold_margin ps"
     if {![llength $pins]} break
-    foreach pin $pins {
-        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name line_count_hold -net_name line_count_hold_out
-        incr hold_buffers
-    }
+    buffer_hold_pins $pins
 }
-hold_scan_enable
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lsearch -exact -sorted $release_names [$inst getName]] < 0} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells placed before a legalization stay where they are: only the cells added since move.
+proc legalize {moving} {
+    set names [lsort [lmap inst $moving { $inst getName }]]
+    set plain [lmap name $names { if {[string match {*\[*} $name]} continue; set name }]
+    if {[llength $plain]} { set_placement_padding -instances [get_cells $plain] -left 1 -right 1 }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact -sorted $names [$inst getName]] >= 0} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+proc cells_since {names} {
+    set added {}
+    foreach inst [$::block getInsts] {
+        if {[lsearch -exact -sorted $names [$inst getName]] < 0} { lappend added $inst }
+    }
+    return $added
+}
+legalize [cells_since $release_names]
 
 # ROUTE
 # Nets whose pins changed lose their wires and are routed again, with the new nets.
@@ -466,42 +486,45 @@ proc wire_boxes {net} {
     }
     return $boxes
 }
-set margin [expr {round(0.1 * $dbu)}]
-set bucket_size [expr {round(2.0 * $dbu)}]
-set buckets {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact -sorted $release_names [$inst getName]] >= 0} continue
-    set box [$inst getBBox]
-    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    for {set bx [expr {[lindex $grown 0] / $bucket_size}]} {$bx <= [lindex $grown 2] / $bucket_size} {incr bx} {
-        for {set by [expr {[lindex $grown 1] / $bucket_size}]} {$by <= [lindex $grown 3] / $bucket_size} {incr by} {
-            dict lappend buckets $bx,$by $grown
-        }
-    }
-}
-set crossing 0
-foreach net [signal_nets] {
-    if {[$net getWire] eq "NULL"} continue
-    set hit 0
-    foreach box [wire_boxes $net] {
-        lassign $box layer x0 y0 x1 y1
-        if {$layer ni {M1 M2}} continue
-        for {set bx [expr {$x0 / $bucket_size}]} {!$hit && $bx <= $x1 / $bucket_size} {incr bx} {
-            for {set by [expr {$y0 / $bucket_size}]} {!$hit && $by <= $y1 / $bucket_size} {incr by} {
-                if {![dict exists $buckets $bx,$by]} continue
-                foreach cell [dict get $buckets $bx,$by] {
-                    lassign $cell cx0 cy0 cx1 cy1
-                    if {$x0 <= $cx1 && $cx0 <= $x1 && $y0 <= $cy1 && $cy0 <= $y1} { set hit 1; break }
-                }
+proc clear_wires_over {insts} {
+    set margin [expr {round(0.1 * $::dbu)}]
+    set bucket_size [expr {round(2.0 * $::dbu)}]
+    set buckets {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        for {set bx [expr {[lindex $grown 0] / $bucket_size}]} {$bx <= [lindex $grown 2] / $bucket_size} {incr bx} {
+            for {set by [expr {[lindex $grown 1] / $bucket_size}]} {$by <= [lindex $grown 3] / $bucket_size} {incr by} {
+                dict lappend buckets $bx,$by $grown
             }
         }
-        if {$hit} break
     }
-    if {!$hit} continue
-    odb::dbWire_destroy [$net getWire]
-    incr crossing
-    incr touched
+    set crossing 0
+    foreach net [signal_nets] {
+        if {[$net getWire] eq "NULL"} continue
+        set hit 0
+        foreach box [wire_boxes $net] {
+            lassign $box layer x0 y0 x1 y1
+            if {$layer ni {M1 M2}} continue
+            for {set bx [expr {$x0 / $bucket_size}]} {!$hit && $bx <= $x1 / $bucket_size} {incr bx} {
+                for {set by [expr {$y0 / $bucket_size}]} {!$hit && $by <= $y1 / $bucket_size} {incr by} {
+                    if {![dict exists $buckets $bx,$by]} continue
+                    foreach cell [dict get $buckets $bx,$by] {
+                        lassign $cell cx0 cy0 cx1 cy1
+                        if {$x0 <= $cx1 && $cx0 <= $x1 && $y0 <= $cy1 && $cy0 <= $y1} { set hit 1; break }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+        if {!$hit} continue
+        odb::dbWire_destroy [$net getWire]
+        incr crossing
+    }
+    return $crossing
 }
+set crossing [clear_wires_over [cells_since $release_names]]
+incr touched $crossing
 puts "nets over new cells routed again: $crossing"
 puts "nets to route: $touched"
 global_route -end_incremental -congestion_report_file $report_dir/line_count_congestion.rpt
@@ -513,25 +536,58 @@ global_connect
 # The router can stop with DRT-1231 on a release pin beside a new cell, whose access point the cell
 # took (run E4a): that pin's net loses its wires too and the router starts again.
 set drc_file $report_dir/line_count_drc.rpt
-set route_args [list -output_drc $drc_file -droute_end_iter 64 -verbose 1]
 set route_attempts 0
-while 1 {
-    incr route_attempts
-    if {![catch { tee -variable route_log [list detailed_route {*}$route_args] } message]} break
-    if {![info exists route_log]} { set route_log "" }
-    set names {}
-    foreach {line pin_name} [regexp -all -inline -line {Pin\s+(\S+)\s+does not have access point} "$route_log\n$message"] {
-        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-        if {$iterm eq "NULL"} { set iterm [$block findITerm $pin_name] }
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+proc route_changes {} {
+    set route_args [list -output_drc $::drc_file -droute_end_iter 64 -verbose 1]
+    while 1 {
+        incr ::route_attempts
+        if {![catch { tee -variable route_log [list detailed_route {*}$route_args] } message]} break
+        if {![info exists route_log]} { set route_log "" }
+        set names {}
+        foreach {line pin_name} [regexp -all -inline -line {Pin\s+(\S+)\s+does not have access point} "$route_log\n$message"] {
+            set iterm [$::block findITerm [string map {\\ {}} $pin_name]]
+            if {$iterm eq "NULL"} { set iterm [$::block findITerm $pin_name] }
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+        }
+        set names [lsort -unique $names]
+        if {![llength $names] || $::route_attempts >= 6} { error $message }
+        puts "route attempt $::route_attempts stopped on [join $names {, }]; those nets are routed again"
+        foreach name $names {
+            set net [$::block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
     }
-    set names [lsort -unique $names]
-    if {![llength $names] || $route_attempts >= 4} { error $message }
-    puts "route attempt $route_attempts stopped on [join $names {, }]; those nets are routed again"
-    foreach name $names {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+route_changes
+
+# HOLD ON THE ROUTED CHANGE
+# The first repair saw the new nets as placement estimates, and in run E5 a new scan link read
+# -0.84 ps at FF once routed and extracted. Hold is judged again on extracted parasitics, and each
+# endpoint under the margin gets a buffer, placed and routed as the change was.
+set routed_hold_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+    extract_design $flow_dir/line_count_routed.spef
+    set pins [hold_pins]
+    puts "routed hold round $round: [llength $pins] endpoints under $eco_hold_margin ps"
+    if {![llength $pins]} break
+    set names_before [lsort [lmap inst [$block getInsts] { $inst getName }]]
+    global_route -start_incremental
+    buffer_hold_pins $pins
+    incr routed_hold_buffers [llength $pins]
+    set added [cells_since $names_before]
+    legalize $added
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr touched
+        }
     }
+    incr touched [clear_wires_over $added]
+    global_route -end_incremental
+    global_connect
+    route_changes
 }
 set markers 0
 if {[file exists $drc_file]} {
@@ -599,6 +655,7 @@ dict set figures eco_nets_over_new_cells $crossing
 dict set figures eco_added_cells [expr {[dict get $figures cells] - $cells_before}]
 dict set figures router_drc_markers $markers
 dict set figures hold_buffers $hold_buffers
+dict set figures routed_hold_buffers $routed_hold_buffers
 dict set figures route_attempts $route_attempts
 dict set figures chain_lengths [join $lengths ,]
 dict set figures electrical_violations [report_electrical $report_dir/line_count_electrical.txt]

@@ -249,7 +249,7 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - 0 (sign-off routing and DRC)
    * - F4
      - 61fe126
-     - 51ed9f6 (``v1.0``)
+     - 51ed9f6 (release 1.0)
      - release run of 1.0 from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, 31 checks, every figure and every hand-off checksum equal to F3's
      - 3
      - 56,013

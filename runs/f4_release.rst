@@ -1,7 +1,7 @@
 F4: release run of 1.0 from a clean clone
 =========================================
 
-F4 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit (tag ``v1.0``, commit 51ed9f6) with an empty ``build/``, one make command from synthesis to the sign-off. The clone sat beside the project's working tree, so the ``lock`` check had the specification's limits to compare. With ``--release`` the sign-off plants every fault, the five slow ones included, and compares the main figures with ``runs/signoff.csv`` of run F3 instead of writing it.
+F4 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release commit (51ed9f6) with an empty ``build/``, one make command from synthesis to the sign-off. The clone sat beside the project's working tree, so the ``lock`` check had the specification's limits to compare. With ``--release`` the sign-off plants every fault, the five slow ones included, and compares the main figures with ``runs/signoff.csv`` of run F3 instead of writing it.
 
 Every stage's figures matched F3's (placement, clock tree, routing, in which the router's marker counts were the same pass for pass, and the ECO, which again added eight hold buffers). The run took 125 minutes and ended SIGNOFF PASS as a release::
 

@@ -62,7 +62,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit 51ed9f6, tagged `v1.0`, whose hand-off set is the F3 build. Its figures are those of the table above (run F3). `make signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit (run F4) ended SIGNOFF PASS as a release, with lock, all ten faults and the record check passing, every main figure equal to F3's, and the same SHA-256 in all eleven hand-off files. The hand-off set is the GDS, the abstract, Liberty for `func` and `shift` at SS and FF, the netlist, the extracted parasitics, self-contained constraints for each mode and the scan chain description, built by `make views`. The release notes (`doc/release.rst`) list the files with their SHA-256, and the integration notes (`doc/integration.rst`) say how to use them. `make signoff` in a clean clone of the release commit rebuilds every stage, and `make checksums` prints the checksums to compare.
+Release 1.0 is commit 51ed9f6, whose hand-off set is the F3 build. Its figures are those of the table above (run F3). `make signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit (run F4) ended SIGNOFF PASS as a release, with lock, all ten faults and the record check passing, every main figure equal to F3's, and the same SHA-256 in all eleven hand-off files. The hand-off set is the GDS, the abstract, Liberty for `func` and `shift` at SS and FF, the netlist, the extracted parasitics, self-contained constraints for each mode and the scan chain description, built by `make views`. The release notes (`doc/release.rst`) list the files with their SHA-256, and the integration notes (`doc/integration.rst`) say how to use them. `make signoff` in a clean clone of the release commit rebuilds every stage, and `make checksums` prints the checksums to compare.
 
 What stays open at the release is the list above: setup +6.2 ps and hold +7.4 ps rest on typical-only SRAM views, top-level wires over the keep-out are outside the block's parasitics, and DRC, LVS and antenna are as far as the kit and the sign-off command reach.
 
