@@ -373,7 +373,7 @@ check-final-damaged: | $(GDS_STAMP)
 # lists every verdict, and make fails if any failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS := xcheck scan-sim check-final check-keepout-gds check-hold-margin check-abstract own-checks-damaged \
     check-final-damaged check-keepout-gds-damaged check-hold-margin-damaged check-abstract-damaged
-ECO_OWN_CHECKS := eco-vectors eco-xcheck eco-xcheck-damaged $(addprefix eco-,$(ECO_LAYOUT_CHECKS)) eco-latency
+ECO_OWN_CHECKS = eco-vectors eco-xcheck eco-xcheck-damaged $(addprefix eco-,$(ECO_LAYOUT_CHECKS)) eco-latency
 OWN_DIR := build/own-checks
 signoff: macro-libs eco-source eco-synth eco-views | $(GDS_STAMP) $(VIEWS_STAMP)
 	@mkdir -p $(OWN_DIR) build/signoff; rm -f $(OWN_DIR)/summary.txt; status=0; \

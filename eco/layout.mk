@@ -70,3 +70,14 @@ ECO_LAYOUT_CHECKS := scan-sim check-final check-keepout-gds check-hold-margin ch
 .PHONY: $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
 $(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: $(LINE_COUNT_STAMP)
 	@$(ECO_MAKE) $*
+
+# PICTURE
+# The layout of release 1.1 with the cells that the ECO added drawn on top.
+.PHONY: eco-picture
+eco-picture: eco-finish
+	FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/picture_data.tcl > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/layout_picture.py --data $(ECO_DIR)/reports/picture_data.txt --def $(ECO_DIR)/6_final.def \
+	    --lef $(call kit_value,kit_lefs) --layout $(ECO_DIR)/reports/layout.png --units $(ECO_DIR)/reports/layout_units.png \
+	    --mark 'line_count' --mark-label 'cells added by the ECO' --marked $(ECO_DIR)/reports/layout_eco.png \
+	    >> $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+	@grep -i 'match' $(ECO_DIR)/logs/picture.log || true

@@ -11,8 +11,9 @@ read_constraints constraints/func.sdc
 
 set handle [open $::env(OUT_FILE) w]
 puts $handle "# clock pin, arrival late at SS (ps), arrival early at FF (ps)"
-foreach pin [lsort [get_full_name [all_registers -clock_pins]]] {
-    set object [get_pins $pin]
-    puts $handle [format "%s %.2f %.2f" $pin [get_property $object arrival_max_rise] [get_property $object arrival_min_rise]]
+set lines {}
+foreach pin [all_registers -clock_pins] {
+    lappend lines [format "%s %.2f %.2f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
+puts $handle [join [lsort $lines] \n]
 close $handle

@@ -564,9 +564,24 @@ route_changes
 # The first repair saw the new nets as placement estimates, and in run E5 a new scan link read
 # -0.84 ps at FF once routed and extracted. Hold is judged again on extracted parasitics, and each
 # endpoint under the margin gets a buffer, placed and routed as the change was.
+# Extraction drops the router's patches from every wire it reads (run F5a lost all of them), so the
+# routed change is extracted from a copy in a session of its own, and this session reads the result.
+proc extract_copy {name} {
+    set odb_file $::flow_dir/$name.odb
+    set spef_file $::flow_dir/$name.spef
+    set script_file $::flow_dir/$name.tcl
+    write_db $odb_file
+    set handle [open $script_file w]
+    puts $handle "read_db $odb_file"
+    puts $handle "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules"
+    puts $handle "write_spef $spef_file"
+    close $handle
+    exec openroad -exit -no_init -threads $::thread_count $script_file >& $::flow_dir/logs/$name.log
+    foreach corner {slow fast} { read_spef -corner $corner $spef_file }
+}
 set routed_hold_buffers 0
 for {set round 0} {$round < 2} {incr round} {
-    extract_design $flow_dir/line_count_routed.spef
+    extract_copy line_count_routed_$round
     set pins [hold_pins]
     puts "routed hold round $round: [llength $pins] endpoints under $eco_hold_margin ps"
     if {![llength $pins]} break

@@ -42,8 +42,6 @@ reason = "scan chains are stitched in placement; the RTL declares the ports and 
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is removed before the new cells are placed and put back after the ECO route, so the new cells and their wires can take free sites"
 
 # Hand-off views of release 1.1, committed in views/1.1 beside those of release 1.0.
 [[rebuilt]]
