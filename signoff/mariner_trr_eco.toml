@@ -43,6 +43,21 @@ reason = "scan chains are stitched in placement; the RTL declares the ports and 
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# Size of the change. The plan estimates about 130 cells for the count, its load multiplexers and
+# incrementer. The kit's scan flop has only an inverted output, so 24 inverters come on top, with
+# about 20 cells for the answer select and the status bit, the clock leaf and a few hold buffers.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+# About one new net for each added cell, about 60 release nets whose pins the change moves (25 data
+# inputs, 16 chain links, the taps and the clock net above the new leaf), and the release nets whose
+# M1 or M2 wires cross a new cell (385 in run E5). Run E5 rerouted 624 nets in all, and the rest
+# leaves room for the router's own moves and a second hold round.
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 # Hand-off views of release 1.1, committed in views/1.1 beside those of release 1.0.
 [[rebuilt]]
 committed = "views/1.1/mariner_trr.lef"
