@@ -63,6 +63,11 @@ eco-latency: eco-finish
 	python3 scripts/latency_change.py $(ECO_DIR)/reports/clock_latency_release.txt $(ECO_DIR)/reports/clock_latency_eco.txt \
 	    | tee $(ECO_DIR)/reports/line_count_latency.txt; exit $${PIPESTATUS[0]}
 
+# Checksums of the 1.1 hand-off set, and the signal nets and free tracks over the keep-out.
+.PHONY: eco-checksums eco-keepout-tracks
+eco-checksums eco-keepout-tracks: eco-%: $(LINE_COUNT_STAMP)
+	@$(ECO_MAKE) $*
+
 # OWN CHECKS ON THE ECO DATABASE
 # The release's own checks, each run by a second make on build/eco/flow.
 ECO_LAYOUT_CHECKS := scan-sim check-final check-keepout-gds check-hold-margin check-abstract \

@@ -86,6 +86,7 @@ build = "FLOW_DIR=build/eco/flow ODB_FILE=build/eco/flow/6_final.odb DAMAGE=wire
 command = "make eco-check-final"
 says = "FAIL keepout_wires"
 needs = ["build/eco/flow/6_final.odb"]
+release = true
 
 [[fault]]
 name = "eco_gds_metal_in_keepout"
@@ -107,6 +108,7 @@ build = "ODB_FILE=build/eco/flow/6_final.odb CHAINS_FILE=build/eco/flow/scan_cha
 command = "make eco-scan-sim"
 says = "SCAN SHIFT FAIL 1 of 8 chains"
 needs = ["build/eco/flow/6_final.odb"]
+release = true
 
 [[fault]]
 name = "eco_scan_polarity_wrong"
@@ -114,6 +116,7 @@ build = "scripts/damage_file.sh polarity build/eco/flow/scan_chains.txt"
 command = "make eco-scan-sim"
 says = "SCAN SHIFT FAIL 1 of 8 chains"
 needs = ["build/eco/flow/6_final.odb"]
+release = true
 
 [[fault]]
 name = "eco_abstract_obstructs_keepout"
