@@ -274,3 +274,59 @@ Power and IR drop
      - F3
 
 The SRAM figures rest on the stated powers (2.5 mW for each two-port macro, 3 mW for the 256x64) and the kit's Liberty, not on a model of the macros. The activity comes from a run without cell delays, which leaves glitch power out. The IR drop is computed with ideal supplies on the 16 M9 pin shapes. The top's own drop to those pins adds to it, so the two levels must share the drop limit.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register LINE_COUNT at address 0x05 (Mariner-TRR interface note, and the specification's Configuration registers). It was made as an ECO on release 1.0's finished database, so the block keeps its outline, ports, pin shapes and pin order, and every cell of release 1.0 keeps its place and master (the sign-off's ``frozen`` check of run F5). The ECO added 178 cells and rerouted the nets around them. For the top level, these things change:
+
+- The hand-off files. The set is the same eleven files, built by ``make eco-views`` into ``build/eco/flow/views/``, and the abstract, timing views, constraints and scan chain description are committed in ``views/1.1/`` beside those of release 1.0. The release notes list their SHA-256.
+- The scan chains. 24 flops joined them, three in each chain, so the chains are 643 and 642 flops long and every chain changed its polarity. The chain description of release 1.1 must be used with its netlist.
+- The clock arrival at the registers. The new flops hang on a clock leaf of their own, fed from the net above the leaf next to them, which moves the arrival at the existing registers under that net by a few picoseconds. The hand-off constraints of release 1.1 count the port budgets from the new mean arrival.
+- Timing. The timing views of release 1.1 replace those of release 1.0. Setup at SS and hold at FF keep the margins of release 1.0.
+
+.. list-table:: Scan chains of release 1.1 (run F5)
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - Polarity at ``scan_out``
+   * - 0 to 4
+     - 643
+     - inverted
+   * - 5 to 7
+     - 642
+     - true
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (F3)
+     - Release 1.1 (F5)
+   * - Setup at SS, ``func``
+     - +6.2 ps
+     - +6.2 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +7.4 ps
+     - +7.4 ps
+   * - Mean clock arrival at the port registers
+     - 240.9 ps at SS, 140.3 ps at FF
+     - 241.4 ps at SS, 140.6 ps at FF
+   * - Clock arrival at the new flops
+     - none
+     - 282.2 to 286.1 ps at SS (late), 144.0 to 147.3 ps at FF (early)
+   * - Largest change of the arrival at an existing register
+     - none
+     - +5.45 ps at SS, +3.64 ps at FF (``u_config.cfg_along_clamp[6]_reg``)
+   * - Cells, utilization
+     - 56,013, 53.31%
+     - 56,191, 53.48%
+   * - Power on the workload run, at TT (estimate)
+     - 39.1 mW
+     - 39.2 mW
+   * - Static IR drop, VDD (estimate)
+     - 1.57%
+     - 1.57%
+
+The arrival figures come from ``make eco-latency``, which writes the clock arrival at every register of both releases on their own parasitics and compares them. The largest changes are at registers of the configuration unit on the same clock net as the new leaf. Timing, power and IR rest on the SRAMs' typical-only views and stated powers and are estimates.

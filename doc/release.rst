@@ -1,10 +1,68 @@
-Mariner-TRR release 1.0
-=======================
+Mariner-TRR releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit a4ca591. It adds the read-only register LINE_COUNT at address 0x05, which gives the index of the trajectory record that each line takes, so that system software can check that the trajectory source and the block are still paired. Release 1.0 does not have it. Its RTL, model, vectors and testbench are release 1.0's with the patches in ``eco/``, and its layout is release 1.0's finished database with a scripted ECO (``flow/line_count_eco.tcl``), signed off by ``signoff/mariner_trr_eco.toml`` (runs F5 and F6).
+
+What changes for the top level:
+
+- Register 0x05 answers a readback with the line count, and a write to it sets no status bit (interface note).
+- The scan chains are 643 flops long (chains 0 to 4, inverted at ``scan_out``) and 642 (chains 5 to 7, true), against 640 and 639 in release 1.0. Every chain changed its polarity.
+- The timing views and the hand-off constraints are new. The port budgets count from a mean clock arrival of 241.4 ps at SS and 140.6 ps at FF (240.9 and 140.3 ps in release 1.0).
+- Outline, ports, pin shapes and pin order, supply pins and the keep-out are those of release 1.0, held by the sign-off's ``frozen`` check.
+
+The hand-off set of release 1.1 is built by ``make eco-views`` into ``build/eco/flow/views/``. The abstract, timing views, constraints and scan chain description are also committed in ``views/1.1/``.
+
+.. list-table:: Hand-off set of release 1.1 (run F5, ``make eco-checksums``)
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - File
+     - Content
+     - SHA-256
+   * - ``mariner_trr.gds``
+     - layout (SRAMs as black boxes)
+     - ``b1a63131de47c62d776200ba8183096944235185a07381a1b8f4fe96ec6ae1a9``
+   * - ``mariner_trr.lef``
+     - abstract
+     - ``0f521287637fe0241872ce4b7ee21f3b66658f16b9e09958729de7e2efe51577``
+   * - ``mariner_trr.scan``
+     - scan chain description
+     - ``cb971f8159896d04c011834b14a20edd70757ec940267b6fbc7bade575daf3fa``
+   * - ``mariner_trr.spef``
+     - extracted parasitics
+     - ``c82fccd6ab460fb2067b0f47545811de902d8f4b0ca524fd505ae16cf9b92e4b``
+   * - ``mariner_trr.v``
+     - netlist without fill and taps
+     - ``d7f39c13bf2ce763ffaf7d4f98db294a6033df3c962b573448f64a61eed39c7b``
+   * - ``mariner_trr_func.sdc``
+     - constraints, func
+     - ``f1a9261b6926a6db5a71d03a955537a05cd7cf3873a11ef930b7ce8bfbdd32c5``
+   * - ``mariner_trr_func_fast.lib``
+     - timing, func, FF
+     - ``df74e58def1dc2760f9a287cab1b30afe72062c6cc48b66ba71441bbeeeea00f``
+   * - ``mariner_trr_func_slow.lib``
+     - timing, func, SS
+     - ``e332080ca956977891c55b4bf96b3c7374ba736c86e2b1966bb2a706fa172131``
+   * - ``mariner_trr_shift.sdc``
+     - constraints, shift
+     - ``d06fa29e047e950bb2dda68dce2874941a770982dd260ac6f04b5f2c560f93c4``
+   * - ``mariner_trr_shift_fast.lib``
+     - timing, shift, FF
+     - ``14675d2331f10799832556cbc7f798e5e21458a29c417efd1f199b82b4738e6d``
+   * - ``mariner_trr_shift_slow.lib``
+     - timing, shift, SS
+     - ``8bc3daf671dadb7d358475bd50bcc88667e771d1ddea204a7d1f5b2a9245f2e6``
+
+Release 1.0
+-----------
 
 Release 1.0 is the block of sign-off run F3, built by ``make signoff`` from a clean clone with the RTL frozen at commit 61fe126 and the outline of 163.1 x 116.5 um. It is the hand-off to chip integration that the integration notes describe.
 
-Hand-off set
-------------
+Hand-off set of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The GDS, netlist and parasitics are not kept in the repository. They are named here by their SHA-256, as ``make checksums`` prints them for ``build/flow/views/`` of the release build. The abstract, the timing views, the constraints and the scan chain description are also committed in ``views/``, where the sign-off's ``rebuilt`` check holds them equal to the built ones. The GDS is written without time stamps and the parasitics without the writer's date, so that a rebuild of the same layout gives the same checksums (run F4).
 
@@ -49,15 +107,15 @@ The GDS, netlist and parasitics are not kept in the repository. They are named h
      - timing, shift, SS
      - ``f659ab88646b16119175cf081f50bb07f90252b49b35ec0a54c50355b60f9b9a``
 
-Rebuilding the release
-----------------------
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` in a clean clone of the release commit rebuilds every stage and runs the sign-off and the project's own checks. ``make checksums`` then prints the checksums above.
 
 Run F4 did this for release 1.0 (commit 51ed9f6) with ``SIGNOFF_FLAGS=--release``, in 125 minutes. It ended SIGNOFF PASS as a release, with every fault caught and every main figure equal to F3's, and its eleven hand-off files have the checksums listed above.
 
-Open at release
----------------
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - Setup slack at SS is +6.2 ps, and every timing figure rests on the SRAMs' typical-only views, so it is an estimate. The block's hold margin at FF is +7.4 ps in both modes, against the 5 ps that the specification states.
 - Top-level wires over the block on M6 and M7, which the process monitor in the keep-out needs, are not in the block's parasitics. The integration notes ask the top to keep them few and to time them flat.

@@ -259,9 +259,57 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +7.4 (FF)
      - 0
      - 0 (sign-off routing and DRC)
+   * - E4
+     - 61fe126 + eco/rtl.patch
+     - 85ea479
+     - ECO of release 1.1 on the F4 database: 174 cells, 255 nets; stopped once on DRT-1231 (E4a before it at 4 threads), then 314 markers unchanged over 57 passes
+     - 3
+     - 56,187
+     - 53.48%
+     - +6.24
+     - 0
+     - -1.88 (FF, broken new-net parasitics)
+     - 0
+     - 314
+   * - E5
+     - 61fe126 + eco/rtl.patch
+     - d6fd57e
+     - ECO with the release nets over new cells routed again (385): 640 nets to 0 markers in 5 passes, hold short on a new scan link
+     - 3
+     - 56,187
+     - 53.48%
+     - +6.24
+     - 0
+     - -0.84 (FF)
+     - 0
+     - 0 after 5 passes
+   * - F5a
+     - 61fe126 + eco/rtl.patch
+     - b6fa879
+     - first sign-off of release 1.1, beside release 1.0's, which passed: ECO hold repaired after the route, but its in-place extraction dropped every router patch, so ``routing``, ``drc`` and ``lvs`` failed
+     - 3
+     - 56,191
+     - 53.48%
+     - +6.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 15,235 M2 min-area and others (sign-off routing)
+   * - F5
+     - 61fe126 + eco/rtl.patch
+     - 2de0917 (release stages), 1dec6c0 (ECO and views), a4ca591 (sign-off)
+     - ``make signoff`` in a clean clone: release 1.0 rebuilt with its eleven checksums and SIGNOFF PASS (30 checks), release 1.1 SIGNOFF PASS (31 checks, ``frozen`` and goals among them), 24 own checks pass
+     - 3
+     - 56,191
+     - 53.48%
+     - +6.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F3 layout and ``layout_units.png`` its cells coloured by unit, both drawn by ``flow/layout_picture.py`` from the final database and DEF (``make picture``).
 
-From R3 on, timing is from extracted parasitics; the F1 to F4 figures are the sign-off command's (``signoff.csv`` holds F3's), the others OpenROAD's.
+From R3 on, timing is from extracted parasitics; the F1 to F6 figures are the sign-off command's (``signoff.csv`` holds F3's for release 1.0 and F5's for release 1.1), the others OpenROAD's. ``layout_1_1.png`` is the routed layout of release 1.1 (F5) with the cells that its ECO added in blue (``make eco-picture``).
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``, ``f4_release.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``, ``f4_release.rst``, ``e4_eco.rst`` (E4, E5 and the ECO stage of F5a and F5), ``f5_signoff.rst`` (F5a, F5 and F6).

@@ -99,3 +99,47 @@ The second make that runs the release's finish, GDS and views stages on ``build/
    * - Time, peak memory
      - 40 min, 19.4 GB
      - 23 min, 19.8 GB
+
+The ECO stage of runs F5a and F5
+--------------------------------
+
+Commit b6fa879 (F5a) and commit 1dec6c0 (F5), through make in the clean clone of run F5, 8 threads. Both gave the same router passes and figures. F5a's stage extracted its routed change in place, which dropped every router patch, and its sign-off failed ``routing``, ``drc`` and ``lvs`` (15,235 M2 minimum-area markers among others; ``no wire has a patch: extract_parasitics drops them``). From 1dec6c0 on, the stage extracts a copy in a session of its own. In F5 the stage took 34.6 minutes and 19.9 GB::
+
+    hold round 0: 3 endpoints under 7 ps
+    nets over new cells routed again: 384
+    nets to route: 639
+    [INFO DRT-0199]   Number of violations = 784.   (then 62, 33, 0)
+    routed hold round 0: 4 endpoints under 7 ps
+    [INFO DRT-0199]   Number of violations = 146.   (then 11, 2, 0)
+    routed hold round 1: 0 endpoints under 7 ps
+    chain lengths: 643 643 643 643 643 642 642 642
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (F3)
+     - ECO stage of F5
+   * - Cells, cell area
+     - 56,013, 7,241.0 um2
+     - 56,191, 7,264.6 um2 (178 added: 171 for the change, 7 hold buffers)
+   * - Utilization
+     - 53.31%
+     - 53.48%
+   * - Nets routed again
+     - none
+     - 675 (639 in the first route, 384 of them over new cells, and 36 in the hold round)
+   * - Router markers
+     - 0
+     - 0
+   * - Setup at SS, hold at FF (``func``, the stage's extraction)
+     - +6.24 ps, +7.36 ps
+     - +6.24 ps, +7.43 ps
+   * - Chains
+     - five of 640, three of 639
+     - five of 643, three of 642
+   * - Time, peak memory
+     - 18.5 min (hold buffers only)
+     - 34.6 min, 19.9 GB
+
+The sign-off's figures for the whole block are in the F5 run record.
