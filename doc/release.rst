@@ -56,6 +56,14 @@ The hand-off set of release 1.1 is built by ``make eco-views`` into ``build/eco/
      - timing, shift, SS
      - ``8bc3daf671dadb7d358475bd50bcc88667e771d1ddea204a7d1f5b2a9245f2e6``
 
+Run F5 built this set in a clean clone, and ``make eco-checksums`` printed the checksums above. The release run of the ECO configuration (run F6) ended SIGNOFF PASS with every fault caught and every main figure equal to F5's.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- What stays open at release 1.0 (below) stays open: setup +6.2 ps at SS and hold +7.4 ps at FF rest on typical-only SRAM views, top-level wires over the keep-out are outside the block's parasitics, and DRC, LVS and antenna are as far as the kit and the sign-off command reach.
+- The four-state run of release 1.1 reads no register back, so it does not see whether the line count is reset.
+
 Release 1.0
 -----------
 

@@ -134,7 +134,7 @@ Four-state and scan shift simulations
 
 ``make xcheck`` runs ``tb/mariner_trr_xcheck_tb.sv`` in Icarus with every register starting unknown and a behavioural stand-in for the kit's clock gate written under ``build/``. After a four-cycle reset it sends the workload case's configuration, first ten lines and records, and checks that no control output is unknown from edge r + 3 on and that ``m_ref_tdata`` has no unknown bit while ``m_ref_tvalid`` is high (DR-15). All 1,792 beats of the seven output lines match the model, and the reset edges agree with the specification's table. ``make xcheck-damaged`` shows it failing on a copy without the zero-forcing of unwritten line buffers (768 beats of lines 0 to 2 carry unknown data) and on a copy whose output slice has lost its reset.
 
-``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
+``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (in release 1.0, chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
 
 Full sign-off run
 -----------------
@@ -252,8 +252,9 @@ The project's own checks of release 1.1:
 - ``make eco-source`` stops on a patch that does not apply exactly, and leaves no copy behind. We saw this with an edited ``bench.patch``.
 - ``make eco-xcheck`` runs the four-state simulation on the patched RTL (XCHECK PASS, 1,792 of 1,792 beats, control outputs known from edge 3). It reads the release's workload vectors and four-state testbench, so it first checks that the copy's workload vectors are the release's. ``make eco-xcheck-damaged`` shows it failing on the patched RTL without the zero-forcing of unwritten line buffers and with an output slice that has lost its reset.
 
+In run F5 the ECO configuration's gate-level simulation passed its 24 runs on the synthesis of the patched RTL and on the ECO's final netlist, ``equiv`` proved the final netlist equal to that synthesis and ``rtl`` compared it with the patched RTL. On the ECO database, ``make eco-scan-sim`` shifted all eight chains of the 1.1 description (five of 643 flops, inverted, three of 642, true, 5,141 in all), the floorplan and scan check found the chains within one flop, and the hold margin, keep-out and abstract checks passed, each also failing on its damaged input. The ECO configuration's faults plant damage in copies of the ECO database for these checks.
+
 Not run or not checked in release 1.1:
 
 - The line count's reset in four-state simulation. A copy whose ``line_count`` lost its reset passed ``make eco-xcheck``, because the workload case reads no register back. Run by hand on the 1.1 ``reset`` case, the four-state testbench showed the unknown count in the first readback (``85xxxxxx``). That testbench counts pixel beats only, so it failed the undamaged RTL there too, on the four readback beats.
 - The wrap of the count at 2^24 in the RTL, which needs 16.7 million lines. The model's wrap is a unit test.
-- Gate-level simulation, equivalence and the layout checks of release 1.1, which belong to its full sign-off run.

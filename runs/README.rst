@@ -307,6 +307,18 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +7.4 (FF)
      - 0
      - 0 (sign-off routing and DRC)
+   * - F6
+     - 61fe126 + eco/rtl.patch
+     - bc4ef8a (F5's build)
+     - release run of the ECO configuration, ``signoff run signoff/mariner_trr_eco.toml --release``: SIGNOFF PASS, 32 checks, six faults caught, every figure equal to F5's
+     - 3
+     - 56,191
+     - 53.48%
+     - +6.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F3 layout and ``layout_units.png`` its cells coloured by unit, both drawn by ``flow/layout_picture.py`` from the final database and DEF (``make picture``).
 
