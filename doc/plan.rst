@@ -475,7 +475,7 @@ Release 1.1
 
 Release 1.1 adds LINE_COUNT to release 1.0 (commit 51ed9f6) and changes nothing else in the function. It is made as a functional ECO on the finished database of release 1.0, not by a rebuild. The RTL, flow scripts, reference model, test vectors and testbench of release 1.0 stay as they are, so ``make`` still rebuilds release 1.0, and its hand-off set must keep the checksums of its release notes. The changes of release 1.1 to the RTL, the model, the vectors and the testbench are patches in ``eco/``, which make applies to a copy under ``build/``.
 
-The ECO is a scripted stage on the final database of release 1.0. New cells go into free sites, and no placed cell of release 1.0 is moved or removed. Fill is the exception, because it covers every free site after routing, so the stage takes it out and places it again around the new cells. Only the changed nets are routed.
+The ECO is a scripted stage on the final database of release 1.0. New cells go into free sites, and no placed cell of release 1.0 is moved or removed. Fill is the exception, because it covers every free site after routing, so the stage takes it out and places it again around the new cells. The changed nets are routed, and with them the release nets whose M1 or M2 wires cross a new cell, since the router moves a net only along guides that an unchanged net does not have (run E4).
 
 Release 1.1 has its own sign-off configuration, ``signoff/mariner_trr_eco.toml``. It reads the same locked limits, holds the ports, pins, pin order, outline and placement of release 1.0 in a ``[frozen]`` table, and sets its own goals on the size of the change. Equivalence is judged against a synthesis of the patched RTL. Timing keeps the margins of release 1.0: setup at SS in ``func``, and hold at FF with at least 5 ps in both modes (section Hold margin).
 
@@ -484,7 +484,7 @@ Clock
 
 The new flops hang on a new clock leaf buffer placed beside them and fed from an existing clock net above the leaves, so no leaf of release 1.0 changes its load. Run F3 left 6.2 ps of setup slack at SS and a hold slack at FF only 2.4 ps above the 5 ps margin, and 24 more clock pins on an existing leaf would move the clock arrival of every sink on that leaf. The latency of the new sinks and the largest change of latency at an existing sink are reported from the ECO database in the run record of the ECO.
 
-The ECO stage of release 1.0 drops the clock tree's double-spacing rule before its route, because its repairs touch no clock net and the finished clock wires already meet the default rules (run E3). The new leaf and the net that feeds it are changed clock nets, so the ECO script sets their routing rule and gives its reason.
+The ECO stage of release 1.0 drops the clock tree's double-spacing rule before its route, because its repairs touch no clock net and the finished clock wires already meet the default rules (run E3). The new leaf and the net that feeds it are changed clock nets. The finished database of release 1.0 keeps no clock routing rule, since its ECO stage dropped it, and the ECO of release 1.1 routes both nets with the default rules, as every other clock net of the block is routed now. The script gives the reason beside its route: with the rule, the router holds finished clock wires at their drivers to it against the M1 and M2 rails and leaves markers that no pass removes (run E2).
 
 Scan
 ~~~~

@@ -6,7 +6,7 @@ Mariner-TRR is the trajectory-synchronized TDI reference renderer of one sensor 
 
 *Layout of release 1.1 (run F5), drawn by `flow/layout_picture.py` from the final database and DEF (`make eco-picture`): signal routing on M2 to M7 in light tints, supply straps faint, the eight SRAM macros (line buffers LB0 to LB5 in two rows on the west, the trajectory SRAM and the kernel queue east of the keep-out), the keep-out, which holds no cell and no M1 to M5 shape, and in blue the 178 cells that the ECO of release 1.1 added beside the configuration unit. `runs/layout.png` is release 1.0 (run F3), and `runs/layout_units.png` colours its cells by unit.*
 
-**Status: release 1.1 signed off (runs F5 and F6), release 1.0 signed off (runs F3 and F4).** Release 1.1 adds the LINE_COUNT register as an ECO on release 1.0's finished database. `make signoff` from a clean clone rebuilds release 1.0, applies the ECO, and runs the sign-off command on both releases beside the project's own checks for both (run F5), and the release run of the ECO configuration (run F6) ends SIGNOFF PASS with nothing open. The RTL of release 1.0 is frozen at commit 61fe126 and locked. The outline is 163.1 x 116.5 um in both releases.
+**Status: release 1.1 signed off (runs F5 and F6), release 1.0 signed off (runs F3 and F4).** Release 1.1 adds the LINE_COUNT register as an ECO on release 1.0's finished database. In a clean clone, make rebuilt release 1.0 with its own checksums, applied the ECO, and `make signoff` ran the sign-off command on both releases beside the project's own checks for both, all passing (run F5, built in three make commands as the commits came, with no stage run twice). The release run of the ECO configuration (run F6) ended SIGNOFF PASS with nothing open. The RTL of release 1.0 is frozen at commit 61fe126 and locked. The outline is 163.1 x 116.5 um in both releases.
 
 ## Targets and results
 
