@@ -170,6 +170,25 @@ class Stream(unittest.TestCase):
         out = model.render(ref, on_path(3), 4)
         self.assertEqual(out, [(1, 1, 0x81000001), (1, 1, 0x81000000), (1, 1, 0x81000000)])
 
+    def test_line_count(self):
+        # a dropped pixel packet is not a line, and SWATH_START does not restart the count
+        ref = pixel_line(self.lines[5]) + config([wr(model.CONTROL, 1), rd(model.LINE_COUNT)])
+        ref += pixel_line(self.lines[0]) + pixel_line(self.lines[1])
+        ref += config([wr(model.LINE_COUNT, 0x123456), rd(model.LINE_COUNT), rd(model.STATUS)])
+        ref += pixel_line(self.lines[2])
+        ref += config([wr(model.CONTROL, 1), rd(model.LINE_COUNT, 0xFFFFFF)]) + pixel_line(self.lines[3])
+        out = model.render(ref, on_path(4), 4)
+        self.assertEqual(out, [(1, 1, 0x85000000), (1, 1, 0x85000002), (1, 1, 0x81000000), (1, 1, 0x85000003)])
+
+    def test_line_count_wrap(self):
+        renderer = model.Renderer(on_path(2), 4)
+        renderer.line_count = 0xFFFFFE
+        ref = config([rd(model.LINE_COUNT)]) + pixel_line(self.lines[0])
+        ref += config([rd(model.LINE_COUNT)]) + pixel_line(self.lines[1])
+        for beat in ref:
+            renderer.beat(*beat)
+        self.assertEqual(renderer.finish(), [(1, 1, 0x85FFFFFF), (1, 1, 0x85000000)])
+
     def test_framing_and_records(self):
         # a pixel packet before the first configuration packet takes no record
         ref = pixel_line(self.lines[5]) + config([wr(model.CONTROL, 1)])

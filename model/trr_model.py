@@ -13,6 +13,7 @@ STATUS = 0x01
 LINE_PITCH = 0x02
 ALONG_CLAMP = 0x03
 CROSS_CLAMP = 0x04
+LINE_COUNT = 0x05
 ZONE_OFFSET = 0x08
 
 # STATUS BITS
@@ -207,6 +208,7 @@ class Renderer:
         self.active = Registers(zones)
         self.live_status = 0
         self.active_status = 0
+        self.line_count = MASK24  # reset value, never read
         self.framed = False
         self.swath_start = True
         self.requests = []
@@ -239,7 +241,7 @@ class Renderer:
 
     # Configuration
     def known(self, address):
-        if address in (CONTROL, STATUS, LINE_PITCH, ALONG_CLAMP, CROSS_CLAMP):
+        if address in (CONTROL, STATUS, LINE_PITCH, ALONG_CLAMP, CROSS_CLAMP, LINE_COUNT):
             return True
         return ZONE_OFFSET <= address < ZONE_OFFSET + self.zones
 
@@ -271,7 +273,7 @@ class Renderer:
             self.shadow.along_clamp = data & 0x3FF
         elif address == CROSS_CLAMP:
             self.shadow.cross_clamp = data & 0x3FF
-        elif self.known(address):
+        elif ZONE_OFFSET <= address < ZONE_OFFSET + self.zones:
             self.shadow.zone_offsets[address - ZONE_OFFSET] = data & 0xFFFF
 
     def readback_value(self, address):
@@ -283,6 +285,8 @@ class Renderer:
             return self.active.along_clamp
         if address == CROSS_CLAMP:
             return self.active.cross_clamp
+        if address == LINE_COUNT:
+            return self.line_count
         if ZONE_OFFSET <= address < ZONE_OFFSET + self.zones:
             return self.active.zone_offsets[address - ZONE_OFFSET]
         return 0
@@ -302,6 +306,7 @@ class Renderer:
             self.swath_kernels = []
         self.active = self.shadow.copy()
         self.active_status = self.live_status
+        self.line_count = (self.line_count + 1) & MASK24
         for word in self.requests:
             value = self.readback_value((word >> 24) & 0x7F)
             self.output.append((1, 1, (word & 0xFF000000) | value))
