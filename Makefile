@@ -259,7 +259,7 @@ macro-libs:
 early: macro-libs | $(PLACE_STAMP)
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-ci: vectors macro-libs xcheck bench place check-floorplan check-floorplan-damaged early eco-ci
+ci: vectors macro-libs xcheck bench place check-floorplan check-floorplan-damaged early
 
 # OWN CHECKS
 .PHONY: xcheck scan-sim own-checks-damaged xcheck-damaged scan-sim-damaged
@@ -368,33 +368,24 @@ check-final-damaged: | $(GDS_STAMP)
 	        || { echo "damage wire: the check failed for another reason"; exit 1; }; \
 	    echo "damage wire: caught"
 
-# The sign-off command runs in the background, on release 1.0 and then on release 1.1, while the own
-# checks of both run one after another; each own check runs even when an earlier one fails. The summary
-# lists every verdict, and make fails if any failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The sign-off command runs in the background while the own checks run one after another; each own
+# check runs even when an earlier one fails. The summary lists every verdict, and make fails if any
+# failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 OWN_CHECKS := xcheck scan-sim check-final check-keepout-gds check-hold-margin check-abstract own-checks-damaged \
     check-final-damaged check-keepout-gds-damaged check-hold-margin-damaged check-abstract-damaged
-ECO_OWN_CHECKS = eco-vectors eco-xcheck eco-xcheck-damaged $(addprefix eco-,$(ECO_LAYOUT_CHECKS)) eco-latency
 OWN_DIR := build/own-checks
-signoff: macro-libs eco-source eco-synth eco-views | $(GDS_STAMP) $(VIEWS_STAMP)
+signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
 	@mkdir -p $(OWN_DIR) build/signoff; rm -f $(OWN_DIR)/summary.txt; status=0; \
 	{ signoff run signoff/mariner_trr.toml -j 8 --out build/signoff/full $(SIGNOFF_FLAGS) > build/signoff/full.log 2>&1; \
-	  echo $$? > build/signoff/full.status; \
-	  signoff run signoff/mariner_trr_eco.toml -j 8 --out build/signoff/eco $(SIGNOFF_FLAGS) > build/signoff/eco.log 2>&1; \
-	  echo $$? > build/signoff/eco.status; } & \
+	  echo $$? > build/signoff/full.status; } & \
 	signoff_pid=$$!; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    if $(MAKE) --no-print-directory $$check 2>&1 | tee $(OWN_DIR)/$$check.log; test $${PIPESTATUS[0]} -eq 0; \
 	    then echo "PASS $$check" >> $(OWN_DIR)/summary.txt; else echo "FAIL $$check" >> $(OWN_DIR)/summary.txt; status=1; fi; \
 	done; \
 	wait $$signoff_pid; \
-	for run in full eco; do test "$$(cat build/signoff/$$run.status)" = 0 || status=1; done; \
-	echo "== signoff run, release 1.0"; cat build/signoff/full.log; \
-	echo "== signoff run, release 1.1"; cat build/signoff/eco.log; \
+	test "$$(cat build/signoff/full.status)" = 0 || status=1; \
+	echo "== signoff run"; cat build/signoff/full.log; \
 	echo "== own checks"; cat $(OWN_DIR)/summary.txt; \
 	exit $$status
-
-# RELEASE 1.1
-# The line count readback, made as an ECO on the finished database of release 1.0.
-include eco/source.mk
-include eco/layout.mk

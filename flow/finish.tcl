@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
-if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 # DESIGN
 read_built_design $flow_dir/5_eco.odb $::env(SDC_FILE)

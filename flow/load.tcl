@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 source $platform/liberty_suppressions.tcl
 
 # A constraint that matches nothing is an error, not a warning.

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/load.tcl
-if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
 read_kit
 read_db $flow_dir/6_final.odb
