@@ -49,7 +49,8 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 
 # BACK-END STAGES
 CTS_HASH := $(shell { echo $(PLACE_HASH); $(call settings,CTS); cat flow/corners.tcl flow/cts.tcl flow/report.tcl constraints/shift.sdc; } | $(digest))
-ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/route.tcl; } | $(digest))
+GLOBAL_ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/global_route.tcl; } | $(digest))
+ROUTE_HASH := $(shell { echo $(GLOBAL_ROUTE_HASH); $(call settings,ROUTING); cat flow/detail_route.tcl; } | $(digest))
 # ECO=skip passes the routed database on unchanged, for a sign-off of the routing stage's result when the
 # ECO stage cannot finish; its hash differs, so a later build with the ECO redoes every stage after it.
 ECO ?= run
@@ -58,14 +59,16 @@ FINISH_HASH := $(shell { echo $(ECO_HASH); $(call settings,FINISH); cat flow/fin
 GDS_HASH := $(shell { echo $(FINISH_HASH); cat flow/gds.py; } | $(digest))
 
 CTS_STAMP := $(STAMP_DIR)/cts.$(CTS_HASH)
+GLOBAL_ROUTE_STAMP := $(STAMP_DIR)/groute.$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP := $(STAMP_DIR)/route.$(ROUTE_HASH)
 ECO_STAMP := $(STAMP_DIR)/eco.$(ECO_HASH)
 FINISH_STAMP := $(STAMP_DIR)/finish.$(FINISH_HASH)
 GDS_STAMP := $(STAMP_DIR)/gds.$(GDS_HASH)
 
-.PHONY: cts route eco finish gds
+.PHONY: cts groute route eco finish gds
 
 cts: $(CTS_STAMP)
+groute: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
@@ -82,14 +85,19 @@ STAGE=$(1) ODB_FILE=$(2) SPEF_FILE=$(3) MODE_SDC=constraints/shift.sdc $(OPENROA
 endef
 
 $(CTS_STAMP): | $(PLACE_STAMP)
-	@rm -f $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
+	@rm -f $(STAMP_DIR)/cts.* $(STAMP_DIR)/groute.* $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
 	$(call shift_report,cts,$(FLOW_DIR)/4_cts.odb,)
 	@touch $@
 
-$(ROUTE_STAMP): | $(CTS_STAMP)
+$(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
+	@rm -f $(STAMP_DIR)/groute.* $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
+	$(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/5_1_global_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_1_global_route.log; exit 1; }
+	@touch $@
+
+$(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	@rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/finish.* $(STAMP_DIR)/gds.* $(STAMP_DIR)/views.*
-	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
+	$(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; exit 1; }
 	$(call shift_report,route,$(FLOW_DIR)/5_route.odb,$(FLOW_DIR)/5_route.spef)
 	@touch $@
 
@@ -389,3 +397,111 @@ signoff: macro-libs | $(GDS_STAMP) $(VIEWS_STAMP)
 	echo "== signoff run"; cat build/signoff/full.log; \
 	echo "== own checks"; cat $(OWN_DIR)/summary.txt; \
 	exit $$status
+# RELEASE 1.1 REFERENCES
+# Release 1.2 keeps release 1.1's die, rows and pins, keeps free the M6 and M7 tracks that release 1.1
+# leaves free over the keep-out, and has at most half of its hold cells. The committed files in
+# signoff/release_1_1 are written from release 1.1's final database:
+#   make release-1-1-references RELEASE_1_1_FLOW=<its build/eco/flow> RELEASE_1_1_RUN=<its run>
+REFERENCE_DIR := signoff/release_1_1
+HOLD_CELLS_REFERENCE := $(REFERENCE_DIR)/hold_cells.txt
+FREE_TRACKS_REFERENCE := $(REFERENCE_DIR)/keepout_free_tracks.txt
+.PHONY: release-1-1-references
+release-1-1-references:
+	@test -r "$(RELEASE_1_1_FLOW)/6_final.odb" && test -n "$(RELEASE_1_1_RUN)" \
+	    || { echo "release-1-1-references: RELEASE_1_1_FLOW must hold release 1.1's 6_final.odb and RELEASE_1_1_RUN name its run"; exit 1; }
+	@mkdir -p $(REFERENCE_DIR) $(LOG_DIR)
+	@source="release 1.1's final database, run $(RELEASE_1_1_RUN)"; \
+	    ODB_FILE=$(RELEASE_1_1_FLOW)/6_final.odb SOURCE="$$source" OUT_FILE=$(HOLD_CELLS_REFERENCE) \
+	        $(OPENROAD) scripts/hold_cells.tcl > $(LOG_DIR)/reference_hold_cells.log 2>&1 \
+	        || { tail -5 $(LOG_DIR)/reference_hold_cells.log; exit 1; }; \
+	    ODB_FILE=$(RELEASE_1_1_FLOW)/6_final.odb SOURCE="$$source" FREE_TRACKS_FILE=$(FREE_TRACKS_REFERENCE) \
+	        $(OPENROAD) scripts/keepout_tracks.tcl > $(LOG_DIR)/reference_free_tracks.log 2>&1 \
+	        || { tail -5 $(LOG_DIR)/reference_free_tracks.log; exit 1; }; \
+	    ODB_FILE=$(RELEASE_1_1_FLOW)/6_final.odb SOURCE="$$source" OUT_FILE=$(REFERENCE_DIR)/mariner_trr_frozen.def \
+	        $(OPENROAD) scripts/write_frozen_reference.tcl > $(LOG_DIR)/reference_frozen.log 2>&1 \
+	        || { tail -5 $(LOG_DIR)/reference_frozen.log; exit 1; }
+	@grep -h -E '^(HOLD CELLS|FREE TRACKS|FROZEN REFERENCE)' $(LOG_DIR)/reference_hold_cells.log \
+	    $(LOG_DIR)/reference_free_tracks.log $(LOG_DIR)/reference_frozen.log
+
+# HOLD CELLS
+# Hold buffers and delay cells of the finished design, at most half of release 1.1's count. The damaged
+# copy gets one unplaced hold buffer more than that limit and must fail.
+.PHONY: check-hold-cells check-hold-cells-damaged
+check-hold-cells: | $(FINISH_STAMP)
+	ODB_FILE=$(FLOW_DIR)/6_final.odb REFERENCE_FILE=$(HOLD_CELLS_REFERENCE) $(OPENROAD) scripts/hold_cells.tcl 2>&1 \
+	    | grep -E '^(HOLD|PASS|FAIL|Error)'; \
+	    exit $${PIPESTATUS[0]}
+
+check-hold-cells-damaged: | $(FINISH_STAMP)
+	@mkdir -p $(DAMAGE_DIR)
+	@limit=$$(awk '$$1 == "HOLD" && $$2 == "CELLS" { print int($$3 / 2) }' $(HOLD_CELLS_REFERENCE)); \
+	    test -n "$$limit" || { echo "damage hold cells: no count in $(HOLD_CELLS_REFERENCE)"; exit 1; }; \
+	    ODB_FILE=$(FLOW_DIR)/6_final.odb DAMAGE=hold HOLD_CELLS=$$((limit + 1)) OUT_FILE=$(DAMAGE_DIR)/hold.odb \
+	        $(OPENROAD) scripts/damage_floorplan.tcl > $(DAMAGE_DIR)/hold.log 2>&1 || { echo "damage hold cells: script failed"; exit 1; }
+	@ODB_FILE=$(DAMAGE_DIR)/hold.odb REFERENCE_FILE=$(HOLD_CELLS_REFERENCE) $(OPENROAD) scripts/hold_cells.tcl > $(DAMAGE_DIR)/hold.check 2>&1; \
+	    status=$$?; \
+	    grep -E '^FAIL' $(DAMAGE_DIR)/hold.check; \
+	    if [ $$status -eq 0 ]; then echo "damage hold cells: the check passed a damaged database"; exit 1; fi; \
+	    grep -q '^FAIL hold cells: [0-9]* in $(DAMAGE_DIR)/hold.odb, over the limit ' $(DAMAGE_DIR)/hold.check \
+	        || { echo "damage hold cells: the check failed for another reason"; exit 1; }; \
+	    echo "damage hold cells: caught"
+
+# TRACKS KEPT FREE OVER THE KEEP-OUT
+# Every M6 and M7 track that release 1.1 leaves free over the keep-out must still be free, because the top
+# may route on it. The damaged copy has one signal wire on a listed M6 track across the box and must fail.
+.PHONY: check-keepout-tracks check-keepout-tracks-damaged
+check-keepout-tracks: | $(FINISH_STAMP)
+	ODB_FILE=$(FLOW_DIR)/6_final.odb RESERVED_TRACKS=$(FREE_TRACKS_REFERENCE) $(OPENROAD) scripts/keepout_tracks.tcl 2>&1 \
+	    | grep -E '^(PASS|FAIL|Error)'; \
+	    exit $${PIPESTATUS[0]}
+
+check-keepout-tracks-damaged: | $(FINISH_STAMP)
+	@mkdir -p $(DAMAGE_DIR)
+	ODB_FILE=$(FLOW_DIR)/6_final.odb DAMAGE=track TRACKS_FILE=$(FREE_TRACKS_REFERENCE) OUT_FILE=$(DAMAGE_DIR)/track.odb \
+	    $(OPENROAD) scripts/damage_floorplan.tcl > $(DAMAGE_DIR)/track.log 2>&1 || { echo "damage track: script failed"; exit 1; }
+	@ODB_FILE=$(DAMAGE_DIR)/track.odb RESERVED_TRACKS=$(FREE_TRACKS_REFERENCE) $(OPENROAD) scripts/keepout_tracks.tcl \
+	        > $(DAMAGE_DIR)/track.check 2>&1; \
+	    status=$$?; \
+	    grep -E '^FAIL' $(DAMAGE_DIR)/track.check; \
+	    if [ $$status -eq 0 ]; then echo "damage track: the check passed a damaged layout"; exit 1; fi; \
+	    grep -q '^FAIL reserved track M6 y [0-9.]*: damage_track (wire)$$' $(DAMAGE_DIR)/track.check \
+	        && ! grep '^FAIL' $(DAMAGE_DIR)/track.check | grep -v -q -e 'damage_track (wire)$$' -e '^FAIL reserved tracks M6: ' \
+	        || { echo "damage track: the check failed for another reason"; exit 1; }; \
+	    echo "damage track: caught"
+
+OWN_CHECKS += check-hold-cells check-keepout-tracks check-hold-cells-damaged check-keepout-tracks-damaged
+# POWER AND CLOCK BREAKDOWN
+# A finished database and its sign-off run, broken down for the before-and-after tables of a release:
+# power by group, register clock pins, the clock tree at SS and FF, and hold cells by the path they sit on.
+# No stage is a prerequisite, so that any database can be named, such as an older release's rebuild.
+BREAKDOWN_ODB ?= $(FLOW_DIR)/6_final.odb
+BREAKDOWN_SPEF ?= $(FLOW_DIR)/6_final.spef
+BREAKDOWN_SIGNOFF ?= build/signoff/full
+BREAKDOWN_LIMITS ?= signoff/mariner_trr.limits.toml
+BREAKDOWN_DIR := $(FLOW_DIR)/reports
+BREAKDOWN_REPORTS := register_clock clock_tree hold_paths power
+
+# $(1) report, $(2) script, $(3) environment
+define breakdown_run
+$(3) OUT_FILE=$(BREAKDOWN_DIR)/breakdown_$(1).txt $(OPENROAD) $(2) > $(LOG_DIR)/breakdown_$(1).log 2>&1 \
+    || { tail -20 $(LOG_DIR)/breakdown_$(1).log; exit 1; }
+endef
+
+.PHONY: breakdown
+breakdown:
+	@for file in $(BREAKDOWN_ODB) $(BREAKDOWN_SPEF) $(BREAKDOWN_LIMITS) $(BREAKDOWN_SIGNOFF)/report.json \
+	    $(BREAKDOWN_SIGNOFF)/power/power.tcl $(BREAKDOWN_SIGNOFF)/power/instances.tsv; do \
+	    test -s $$file || { echo "breakdown: $$file is missing or empty"; exit 1; }; \
+	done
+	@mkdir -p $(BREAKDOWN_DIR) $(LOG_DIR)
+	rm -f $(foreach report,$(BREAKDOWN_REPORTS),$(BREAKDOWN_DIR)/breakdown_$(report).txt)
+	$(call breakdown_run,register_clock,scripts/register_clock_power.tcl,SIGNOFF_DIR=$(BREAKDOWN_SIGNOFF) ODB_FILE=$(BREAKDOWN_ODB))
+	$(call breakdown_run,clock_tree,scripts/clock_tree_report.tcl,SIGNOFF_DIR=$(BREAKDOWN_SIGNOFF) ODB_FILE=$(BREAKDOWN_ODB) SPEF_FILE=$(BREAKDOWN_SPEF))
+	$(call breakdown_run,hold_paths,scripts/hold_paths.tcl,ODB_FILE=$(BREAKDOWN_ODB))
+	python3 scripts/power_breakdown.py $(BREAKDOWN_SIGNOFF) --limits $(BREAKDOWN_LIMITS) \
+	    --registers $(BREAKDOWN_DIR)/breakdown_register_clock.txt > $(BREAKDOWN_DIR)/breakdown_power.txt \
+	    || { cat $(BREAKDOWN_DIR)/breakdown_power.txt; exit 1; }
+	@for report in $(BREAKDOWN_REPORTS); do \
+	    test -s $(BREAKDOWN_DIR)/breakdown_$$report.txt || { echo "breakdown: breakdown_$$report.txt is empty"; exit 1; }; \
+	done
+	@echo "breakdown: $(foreach report,$(BREAKDOWN_REPORTS),$(BREAKDOWN_DIR)/breakdown_$(report).txt)"

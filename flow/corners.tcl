@@ -104,3 +104,14 @@ proc unrouted_nets {} {
     }
     return $count
 }
+
+proc read_figures {file} {
+    set figures {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[llength $line] == 2} { dict set figures {*}$line }
+    }
+    close $handle
+    if {![dict size $figures]} { error "no figures in $file" }
+    return $figures
+}

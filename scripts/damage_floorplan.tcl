@@ -42,5 +42,33 @@ switch $::env(DAMAGE) {
         $encoder end
         puts "added [$net getName]"
     }
+    hold {
+        # HOLD_CELLS unplaced hold buffers, named as the hold repair names them.
+        set master [[ord::get_db] findMaster $hold_buffer]
+        for {set added 0} {$added < $::env(HOLD_CELLS)} {incr added} {
+            set name hold[expr {900000 + $added}]
+            if {[odb::dbInst_create $block $master $name] eq "NULL"} { error "$name exists already" }
+        }
+        puts "added $added [$master getName] named hold900000 and up"
+    }
+    track {
+        # A signal wire on M6 across the keep-out, on the middle one of the M6 tracks listed in TRACKS_FILE.
+        set input [open $::env(TRACKS_FILE)]
+        set tracks [regexp -all -inline -line {^M6 y \S+$} [read $input]]
+        close $input
+        if {![llength $tracks]} { error "no M6 tracks in $::env(TRACKS_FILE)" }
+        set y [expr {round([lindex $tracks [expr {[llength $tracks] / 2}] 2] * $dbu)}]
+        set x0 [expr {round(($die_width * [lindex $keepout_center 0] - $keepout_size) * $dbu)}]
+        set x1 [expr {round(($die_width * [lindex $keepout_center 0] + $keepout_size) * $dbu)}]
+        set tech [ord::get_db_tech]
+        set net [odb::dbNet_create $block damage_track]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [$tech findLayer M6] ROUTED
+        $encoder addPoint $x0 $y
+        $encoder addPoint $x1 $y
+        $encoder end
+        puts "added [$net getName] on M6 at y [expr {double($y) / $dbu}] um"
+    }
 }
 write_db $::env(OUT_FILE)
