@@ -127,6 +127,7 @@ module mariner_trr #(
     .ZONES (ZONES)
   ) u_config (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset_ctrl      (reset_control),
     .advance_kernel  (advance_kernel),
     .advance_egress  (advance_egress),

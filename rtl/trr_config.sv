@@ -3,6 +3,7 @@ module trr_config #(
   parameter int ZONES = 4
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               reset_ctrl,
   input  logic               advance_kernel,
   input  logic               advance_egress,
@@ -65,31 +66,50 @@ module trr_config #(
   assign request = command_valid & command_read;
 
   // SHADOW REGISTERS
+  // The gates of registers with a reset are also enabled by the reset,
+  // because a synchronous reset takes effect only on a clock edge.
+  logic               shadow_clock;
   logic [23:0]        shadow_line_pitch;
   logic [9:0]         shadow_along_clamp;
   logic [9:0]         shadow_cross_clamp;
   logic [ZONES*16-1:0] shadow_zone_offset;
 
-  always_ff @(posedge clk) begin
+  trr_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (write | reset_ctrl),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
     if (reset_ctrl) begin
       shadow_line_pitch <= 24'h000100;
       shadow_along_clamp <= 10'd768;
       shadow_cross_clamp <= 10'd768;
     end else begin
-      if (write & hit_line_pitch)
+      if (hit_line_pitch)
         shadow_line_pitch <= command_value;
-      if (write & hit_along_clamp)
+      if (hit_along_clamp)
         shadow_along_clamp <= command_value[9:0];
-      if (write & hit_cross_clamp)
+      if (hit_cross_clamp)
         shadow_cross_clamp <= command_value[9:0];
     end
   end
 
   for (genvar zone = 0; zone < ZONES; zone++) begin : g_shadow_zone
-    always_ff @(posedge clk) begin
+    logic zone_clock;
+
+    trr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write & hit_zone[zone]) | reset_ctrl),
+      .test_enable (scan_en),
+      .gated_clk   (zone_clock)
+    );
+
+    always_ff @(posedge zone_clock) begin
       if (reset_ctrl)
         shadow_zone_offset[16*zone +: 16] <= '0;
-      else if (write & hit_zone[zone])
+      else
         shadow_zone_offset[16*zone +: 16] <= command_value[15:0];
     end
   end
@@ -130,48 +150,87 @@ module trr_config #(
   // ACTIVE REGISTERS
   // The shadow moves to the active copy at the edge that ends the phase-0
   // cycle, so phase 0 still runs on the previous line's values.
+  logic       active_clock;
   logic [3:0] active_status;
 
-  always_ff @(posedge clk) begin
+  trr_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (transfer | reset_ctrl),
+    .test_enable (scan_en),
+    .gated_clk   (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
     if (reset_ctrl) begin
       cfg_line_pitch <= 24'h000100;
       cfg_along_clamp <= 10'd768;
       cfg_cross_clamp <= 10'd768;
-      cfg_zone_offset <= '0;
       active_status <= '0;
-    end else if (transfer) begin
+    end else begin
       cfg_line_pitch <= shadow_line_pitch;
       cfg_along_clamp <= shadow_along_clamp;
       cfg_cross_clamp <= shadow_cross_clamp;
-      cfg_zone_offset <= shadow_zone_offset;
       active_status <= live_status;
+    end
+  end
+
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_active_zone
+    logic zone_clock;
+
+    trr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (transfer | reset_ctrl),
+      .test_enable (scan_en),
+      .gated_clk   (zone_clock)
+    );
+
+    always_ff @(posedge zone_clock) begin
+      if (reset_ctrl)
+        cfg_zone_offset[16*zone +: 16] <= '0;
+      else
+        cfg_zone_offset[16*zone +: 16] <= shadow_zone_offset[16*zone +: 16];
     end
   end
 
   // LINE COUNT
   // Reset to all ones, so that the first line start steps it to zero before
   // any readback can answer.
+  logic        count_clock;
   logic [23:0] line_count;
 
-  always_ff @(posedge clk) begin
+  trr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (transfer | reset_ctrl),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (reset_ctrl)
       line_count <= 24'hFFFFFF;
-    else if (transfer)
+    else
       line_count <= line_count + 24'd1;
   end
 
   // READBACK QUEUE
   // Requests of one gap are answered from phase 1 of the next line, one per
   // advance cycle, and new commands wait until the queue is empty again.
+  logic       request_clock;
   logic [6:0] request_address [QUEUE_DEPTH];
   logic [1:0] answer_index;
   logic       answering;
 
   assign command_ready = !answering;
 
-  always_ff @(posedge clk) begin
-    if (request && request_count != 3'(QUEUE_DEPTH))
-      request_address[request_count[1:0]] <= command_address;
+  trr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request && request_count != 3'(QUEUE_DEPTH)),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_address[request_count[1:0]] <= command_address;
   end
 
   always_ff @(posedge clk) begin
@@ -227,11 +286,18 @@ module trr_config #(
   end
 
   // Bit 31 of every readback word is set, so it is not stored.
+  logic        readback_clock;
   logic [30:0] readback_fields;
 
-  always_ff @(posedge clk) begin
-    if (advance_egress & answering)
-      readback_fields <= {answer_address, answer_value};
+  trr_clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (advance_egress & answering),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clock)
+  );
+
+  always_ff @(posedge readback_clock) begin
+    readback_fields <= {answer_address, answer_value};
   end
 
   assign readback_data = {1'b1, readback_fields};

@@ -191,9 +191,17 @@ module trr_ref_ingress (
       command_valid <= pop_command;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_command)
-      command_data <= head_word;
+  logic command_clock;
+
+  trr_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (pop_command),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    command_data <= head_word;
   end
 
   // LINE FEED
