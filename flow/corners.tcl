@@ -115,3 +115,11 @@ proc read_figures {file} {
     if {![dict size $figures]} { error "no figures in $file" }
     return $figures
 }
+
+proc count_masters {pattern} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}

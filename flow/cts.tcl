@@ -41,7 +41,9 @@ foreach entry $macro_clocks {
 foreach entry $macro_clocks { [lindex $entry 0] disconnect }
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets
+# Dummy loads balanced the leaves' loads for about 0.37 mW in release 1.1, more than their skew was worth.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+    -sink_clustering_buffer $cts_leaf_buffer -dont_use_dummy_load -repair_clock_nets
 
 # Each SRAM clock pin loads 25 fF, so every macro gets a buffer of its own, just outside its halo
 # on the pin edge. It is fed from the net above the leaf of the nearest ungated flop, because
@@ -124,7 +126,9 @@ hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 free_scan_enable
 foreach pattern $hold_dont_use { set_dont_use [get_lib_cells $pattern] }
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 foreach pattern $hold_dont_use { unset_dont_use [get_lib_cells $pattern] }
 hold_scan_enable
 global_connect
@@ -139,6 +143,7 @@ report_clock_tree $report_dir/cts_clock.txt
 set figures [design_figures]
 dict set figures clock_buffers [count_cells {^(clkbuf|delaybuf|macro_clock_buffer)}]
 dict set figures hold_buffers [count_cells {^hold\d+$}]
+dict set figures delay_cells [count_masters {^HB}]
 dict set figures electrical_violations [report_electrical $report_dir/cts_electrical.txt]
 dict set figures before_repair_setup_wns_slow_ps [dict get $before setup_wns_slow_ps]
 dict set figures before_repair_hold_wns_fast_ps [dict get $before hold_wns_fast_ps]

@@ -29,7 +29,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns -verbose
 free_scan_enable
 foreach pattern $hold_dont_use { set_dont_use [get_lib_cells $pattern] }
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 foreach pattern $hold_dont_use { unset_dont_use [get_lib_cells $pattern] }
 hold_scan_enable
 global_route -start_incremental
@@ -46,6 +48,7 @@ set figures [design_figures]
 dict set figures global_route_usage_pct $route_usage
 dict set figures global_route_overflow $route_overflow
 dict set figures hold_buffers [count_cells {^hold\d+$}]
+dict set figures delay_cells [count_masters {^HB}]
 dict set figures electrical_violations [report_electrical $report_dir/route_global_electrical.txt]
 set figures [dict merge $figures $global_figures]
 write_figures $report_dir/route_global_figures.txt $figures

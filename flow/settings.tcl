@@ -5,7 +5,7 @@ set lib_dir $platform/lib/NLDM
 set vt_list {L R SL}                             ;# first one carries flops and the clock tree
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
-set thread_count 8
+set thread_count 7
 
 proc kit_libs {corner} {
     set files {}
@@ -67,13 +67,20 @@ set clock_layers {M4 M7}
 set layer_adjustment 0.25
 
 # CTS
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
+# The tree builder gives each gated group a tree of its own whose first levels take the root buffer,
+# so the root buffer sets most of the tree's power. BUFx6f roots, BUFx4 leaves and no dummy loads gave
+# the same worst clock-pin slew as release 1.1's BUFx12 tree at two thirds of its power (run C2).
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_root_buffer BUFx6f_ASAP7_75t_L
+set cts_leaf_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L           ;# drives the two 25 fF clock pins of one SRAM
 set clock_wire_layer M5                          ;# 19 ohm/um against the platform's 51 for clock wires
 set setup_margin 0                               ;# ps
-set hold_margin 10                               ;# ps, room for the flat top's worse hold
+set cts_hold_margin 0                            ;# ps, the margin is added on routed estimates
 set hold_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}   ;# hold buffers come from RVT
+# The platform's dont-use pattern bars the RVT delay cells with every other xp cell. Hold repair takes
+# them, because one HB4xp67 gives the delay of two or three BUFx2 (1,539 cells against 1,979, run C2).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 # Run R1's placed design used at most 34% of M2 in the route estimate and overflowed nowhere, so
@@ -82,6 +89,10 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # On routed wires only the worst tenth of the failing endpoints are repaired, which in run R1 took
 # setup at SS from -44.3 to -1.4 ps at global route.
 set route_repair_tns 10                          ;# percent of failing endpoints
+# Hold before detailed routing keeps the sign-off margin of 5 ps plus the drift from the global-route
+# estimate to the extracted design, 6.4 ps at the first percentile of endpoints in run F5, so that
+# the routed ECO round is left with the few endpoints beyond it.
+set hold_margin 12                               ;# ps
 # Plain fillers only, because decap placed after routing can break spacing to the wires. Each Vt
 # has its own implant layer, and a gap beside RVT cells takes RVT fill (DPL-0050 with LVT fill alone).
 set filler_masters [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -39,26 +39,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in placement; the RTL declares the ports and ties scan_out low"
 
-# Hand-off views committed in views/ against those that make views has just built.
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# The block replaces release 1.1 in place: same die, rows, macros, pins and pin order, written from
+# release 1.1's final database by scripts/write_frozen_reference.tcl. The macros make the file one that
+# the check takes, and placement holds them where release 1.1 has them.
+[frozen]
+start = "signoff/release_1_1/mariner_trr_frozen.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The block's own power on the workload, at most 90% of release 1.1's 17.55 mW.
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.8
+
+# The SRAM figure stays within 1% of release 1.1's 21.625 mW (run F5), so that no saving comes from
+# the SRAMs' accounting.
+[[goal]]
+figure = "macro_power_change"
+value = "macro_power_mw / 21.625"
+min = 0.99
+max = 1.01
+
+# No more standard-cell area than release 1.1 (run F5).
+[[goal]]
+figure = "cell_area_um2"
+max = 7264.6
+
+# Hand-off views committed in views/1.2 against those that make views has just built.
 [[rebuilt]]
-committed = "views/mariner_trr.lef"
+committed = "views/1.2/mariner_trr.lef"
 built = "build/flow/views/mariner_trr.lef"
 
 # The timing views have one entry a mode, so that a mode missing from views/ is noticed.
 [[rebuilt]]
-committed = "views/mariner_trr_func_*.lib"
+committed = "views/1.2/mariner_trr_func_*.lib"
 built = "build/flow/views/mariner_trr_func_*.lib"
 
 [[rebuilt]]
-committed = "views/mariner_trr_shift_*.lib"
+committed = "views/1.2/mariner_trr_shift_*.lib"
 built = "build/flow/views/mariner_trr_shift_*.lib"
 
 [[rebuilt]]
-committed = "views/mariner_trr_*.sdc"
+committed = "views/1.2/mariner_trr_*.sdc"
 built = "build/flow/views/mariner_trr_*.sdc"
 
 [[rebuilt]]
-committed = "views/mariner_trr.scan"
+committed = "views/1.2/mariner_trr.scan"
 built = "build/flow/views/mariner_trr.scan"
 
 # Faults for the project's own checks: each damages a copy and the check must fail on it.
@@ -133,3 +160,18 @@ name = "abstract_obstructs_keepout"
 build = "scripts/damage_file.sh abstract build/flow/views/mariner_trr.lef"
 command = "make check-abstract"
 says = "FAIL M3: 1 shapes in the keep-out"
+
+[[fault]]
+name = "hold_cells_over_half"
+# One more unplaced hold buffer than half of release 1.1's 3,256 hold cells.
+build = "FLOW_DIR=build/flow ODB_FILE=build/flow/6_final.odb DAMAGE=hold HOLD_CELLS=1629 OUT_FILE=build/flow/6_final.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+command = "make check-hold-cells"
+says = "FAIL hold cells"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "FLOW_DIR=build/flow ODB_FILE=build/flow/6_final.odb DAMAGE=track TRACKS_FILE=signoff/release_1_1/keepout_free_tracks.txt OUT_FILE=build/flow/6_final.odb openroad -exit -no_init scripts/damage_floorplan.tcl"
+command = "make check-keepout-tracks"
+says = "damage_track (wire)"
+needs = ["build/flow/6_final.odb"]
