@@ -49,7 +49,7 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 
 # BACK-END STAGES
 CTS_HASH := $(shell { echo $(PLACE_HASH); $(call settings,CTS); cat flow/corners.tcl flow/cts.tcl flow/report.tcl constraints/shift.sdc; } | $(digest))
-GLOBAL_ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/global_route.tcl; } | $(digest))
+GLOBAL_ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/global_route.tcl flow/keepout.tcl; } | $(digest))
 ROUTE_HASH := $(shell { echo $(GLOBAL_ROUTE_HASH); $(call settings,ROUTING); cat flow/detail_route.tcl; } | $(digest))
 # ECO=skip passes the routed database on unchanged, for a sign-off of the routing stage's result when the
 # ECO stage cannot finish; its hash differs, so a later build with the ECO redoes every stage after it.

@@ -5,7 +5,7 @@ Mariner-TRR renders the reference image that one 512-pixel sensor tap sees throu
 
 The block is one flat ASAP7 level, ``mariner_trr``, on one clock, ``clk``, at 1.125 GHz (888 ps), closed at SS, 0.63 V, 100 C. It holds eight SRAM macros. The number of column zones is the parameter ``ZONES`` (2 to 8), set to 3 because that brings the placed block nearest to 50,000 cells (50,915 placed cells in run P7). The reference model in ``model/`` follows this document at every rounding, and the testbench compares the RTL with it beat for beat.
 
-This document describes release 1.1. Release 1.0 (commit 51ed9f6) has the same function without the LINE_COUNT register, and section Release 1.1 says how the one is made from the other.
+This document describes release 1.2, a new implementation of release 1.1 from synthesis that uses less power and area (section Release 1.2). Release 1.2 has the function of release 1.1. Releases are named by commit. Release 1.1 is commit a4ca591 and added the LINE_COUNT register to release 1.0 (commit 51ed9f6), which has the same function without it (section Release 1.1).
 
 Throughout this document, ``floor`` rounds towards minus infinity, ``>>>`` is an arithmetic shift, and ``signed24(x)`` takes the 24-bit value ``x mod 2^24`` as a two's complement number.
 
@@ -63,7 +63,7 @@ Trajectory record
      - yaw Y, two's complement
      - 2^-16 rad
 
-Records are paired with lines in order: the k-th record accepted after reset belongs to the k-th line rendered after reset, across swaths. A line starts only once its record has arrived. Pixel packets that the block drops after a reset (below) take no record. In release 1.1, LINE_COUNT reads back the place of a line's record in this order, counted from 0.
+Records are paired with lines in order: the k-th record accepted after reset belongs to the k-th line rendered after reset, across swaths. A line starts only once its record has arrived. Pixel packets that the block drops after a reset (below) take no record. LINE_COUNT reads back the place of a line's record in this order, counted from 0.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -114,14 +114,14 @@ Configuration registers
      - LINE_COUNT
      - [23:0]
      - 0xFFFFFF, never read
-     - Read only, in release 1.1. Its active value for line n is the number of lines started since the last reset before line n, modulo 2^24, which is the index of the trajectory record that line n takes. It runs on across swaths. Release 1.0 (commit 51ed9f6) does not have it.
+     - Read only. Its active value for line n is the number of lines started since the last reset before line n, modulo 2^24, which is the index of the trajectory record that line n takes. It runs on across swaths. Release 1.0 (commit 51ed9f6) does not have it.
    * - 0x08 + z
      - ZONE_OFFSET z
      - [15:0]
      - 0
      - Column offset of zone z from the yaw axis, signed, in pixels. Exists for z < ZONES.
 
-Bits beyond a register's width are ignored on writes and read as 0, and the data bits of a readback request are ignored. A write to LINE_COUNT is ignored and sets no status bit. Address 0x05 is a known address in release 1.1, so a readback of it does not set BAD_ADDRESS either. A write or a readback of any other address sets BAD_ADDRESS, and such a readback returns 0. In release 1.0 this holds for 0x05 as well. A readback request that is dropped for overflow still sets BAD_ADDRESS if its address is unknown.
+Bits beyond a register's width are ignored on writes and read as 0, and the data bits of a readback request are ignored. A write to LINE_COUNT is ignored and sets no status bit. Address 0x05 is a known address from release 1.1 on, so a readback of it does not set BAD_ADDRESS either. A write or a readback of any other address sets BAD_ADDRESS, and such a readback returns 0. In release 1.0 this holds for 0x05 as well. A readback request that is dropped for overflow still sets BAD_ADDRESS if its address is unknown.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -258,7 +258,7 @@ Reset of the block
 - The first beat accepted after reset starts a packet. Pixel packets are dropped until a configuration packet has been accepted whole, so a reset in mid-line drops the rest of that line and the lines after it. Dropped packets are not lines, so they take no record, set no status bit and do not count in LINE_COUNT.
 - The line after that configuration packet is line 0 of a new swath, its LINE_COUNT is 0, and the first record accepted after reset is its record.
 
-This is the contract with the neighbours. After a reset of the block alone, the renderer must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values, and the trajectory source restarts with the record of the first line after that packet. Neither stream carries a line number, so the block cannot check this. In release 1.1 system software can, by comparing LINE_COUNT with the trajectory source's own count of records.
+This is the contract with the neighbours. After a reset of the block alone, the renderer must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values, and the trajectory source restarts with the record of the first line after that packet. Neither stream carries a line number, so the block cannot check this. System software can check it by comparing LINE_COUNT with the trajectory source's own count of records.
 
 Implementation
 --------------
@@ -320,9 +320,44 @@ The sequencer counts advance cycles from phase 0 and rests at phase 271. At the 
 Configuration unit
 ~~~~~~~~~~~~~~~~~~
 
-The configuration unit has no clock gate. Its shadow and active copies are flops with load multiplexers on ungated clock leaves. The active copies load at the edge that ends the advance cycle in which ``line_start`` is high, so phase 0 of a line still runs on the previous values, and the readbacks of the gap before the line are read from phase 1 on.
+The configuration registers load only on a command, at a line start or for a readback answer, so they are clock gated. With ZONES = 3 the unit has eleven ``trr_clock_gate`` groups, and the command word that the ingress passes to it has one more. These twelve groups hold 303 flops.
 
-In release 1.1, LINE_COUNT is one 24-bit count built the same way, from 24 flops with load multiplexers and an incrementer. It steps at the edge where the active copies load, and it needs no shadow copy because nothing writes it. Its reset value of 0xFFFFFF is never read, because every readback is read after a line start has stepped the count. A reset value of 0 would read as 1 for line 0. The count adds no port, no memory and no path between units.
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gate enable
+   * - Shadow copies of LINE_PITCH, ALONG_CLAMP and CROSS_CLAMP
+     - 44
+     - a write, or the reset
+   * - Shadow copy of ZONE_OFFSET z, one group for each zone
+     - 16
+     - a write to ZONE_OFFSET z, or the reset
+   * - Active copies of LINE_PITCH, the clamps and STATUS
+     - 48
+     - the line start in an advance cycle, or the reset
+   * - Active copy of ZONE_OFFSET z, one group for each zone
+     - 16
+     - the line start in an advance cycle, or the reset
+   * - LINE_COUNT
+     - 24
+     - the line start in an advance cycle, or the reset
+   * - Readback request addresses (four)
+     - 28
+     - a request taken into a queue that is not full
+   * - Readback answer word
+     - 31
+     - the egress advance while requests are answered
+   * - Command word, in the ingress
+     - 32
+     - a configuration beat leaving the skid
+
+A group whose registers have a reset also takes the reset in its enable, because a synchronous reset acts only at an edge of the gated clock. The unit's other flops, among them the live STATUS register and the readback queue's count, stay on ungated leaves.
+
+The active copies load at the edge that ends the advance cycle in which ``line_start`` is high, so phase 0 of a line still runs on the previous values, and the readbacks of the gap before the line are read from phase 1 on. Their reset value never reaches a port, because every use follows a line start that reloads them. Their gate keeps the reset term all the same, so the state after reset is the one that section Reset of the block gives.
+
+LINE_COUNT is one 24-bit count with an incrementer. It steps at the edge where the active copies load, and it needs no shadow copy because nothing writes it. Its reset value of 0xFFFFFF is never read, because every readback is read after a line start has stepped the count. A reset value of 0 would read as 1 for line 0. The count adds no port, no memory and no path between units.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -459,34 +494,132 @@ Utilization is the standard-cell area of the routed database, without fill, deca
 Clocking and scan
 -----------------
 
-One clock tree is built from ``clk`` at the middle of the south edge. Register groups of 16 to 64 flops are gated by ``trr_clock_gate``, which wraps the ICG cell, with the regional advance copy as enable and ``scan_en`` as test enable. The SRAM clock pins hang on the register tree, so the macros are clocked with the flops that feed them. Flops and the clock tree use LVT. SLVT is kept under 28% of cells, and RVT serves hold buffers.
+One clock tree is built from ``clk`` at the middle of the south edge. Register groups of 16 to 64 flops are gated by ``trr_clock_gate``, which wraps the ICG cell, with ``scan_en`` as test enable. Pipeline groups take the regional advance copy as enable, and the configuration groups take their load condition (section Configuration unit). Flops and the clock tree use LVT. SLVT is kept under 28% of cells, and RVT serves hold buffers and delay cells.
 
-Synthesis maps every flop to a cell with a scan twin, and placement swaps them to SDFH and stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``, by location, balanced within one flop and ending near the south pins. SDFH has only an inverted output, so the chains may invert, and the scan chain description records the polarity of every chain.
+The tree has BUFx6f roots, BUFx4 leaves, buffers from BUFx4 to BUFx8 and no dummy loads. The tree builder gives each gated group a tree of its own whose first levels take the root buffer, so the root buffer sets most of the tree's power. On one placement these settings kept release 1.1's estimated worst clock-pin slew and range of arrival at two thirds of its clock power (run C2).
+
+The SRAM clock pins hang on the register tree, so the macros are clocked with the flops that feed them. Left to itself the tree builder gives the macros a tree of their own, clocked well ahead of the flops. The SRAM clock pins are therefore taken off the clock net while the tree is built, and each macro then gets a BUFx12 of its own beside its pin edge, fed from the net above the leaf of the nearest ungated flop.
+
+Synthesis maps every flop to a cell with a scan twin, and placement swaps them to SDFH and stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced within one flop. The order follows the clock. The flops are grouped by clock net, so that every gated group is one group, and the ungated flops are split into clusters of at most 20 within 40 um. Starting at ``scan_in[0]``, the order goes from each group to the nearest one, and within a group from each flop to the nearest one. It is then cut into eight chains, and each chain runs whichever way brings its ends nearer to its pins. A scan link thus joins two flops on leaves of nearly equal arrival, and hold repair leaves most links alone. SDFH has only an inverted output, so the chains may invert, and the scan chain description records the polarity of every chain.
 
 The two modes share the tree and the port budgets count from its mean arrival at the registers. In ``func`` the clock runs at 888 ps and ``scan_en`` is held low by case analysis. In ``shift`` the clock runs at 100 MHz (10 ns) and ``scan_en`` is timed as data under the 3 ns budget of every port, so its paths to the scan flops and to the clock gates' test enable are checked for shift and for the capture cycle between shifts, at SS and at FF.
 
 Hold margin
 ~~~~~~~~~~~
 
-The block signs off with at least 5 ps of hold slack at FF in both modes, on the extracted design. A flat timing run at the top sees hold 4 to 6 ps worse than the block alone (sign-off command help, section closing), and the SRAMs' hold requirements come from typical-only views. The flow repairs hold with a 10 ps margin on estimated parasitics at the clock tree and at global route, and the ECO stage repairs it again on the extracted parasitics of the routed design with a 7 ps margin, which leaves 2 ps for the change in extraction after the ECO's own route. Every timing session on the extracted design reads the parasitics before the constraints, as the sign-off does, because the port budgets count from the mean clock arrival that the constraints measure when they are read.
+The block signs off with at least 5 ps of hold slack at FF in both modes, on the extracted design. A flat timing run at the top sees hold 4 to 6 ps worse than the block alone (sign-off command help, section closing), and the SRAMs' hold requirements come from typical-only views.
+
+Hold is repaired at three stages, each time with a margin on top of the constraints' 8 ps hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Margin
+     - Cells
+   * - Clock tree
+     - placement estimate
+     - 0 ps
+     - RVT buffers and delay cells
+   * - Global route
+     - global-route estimate
+     - 12 ps
+     - RVT buffers and delay cells
+   * - Routed ECO
+     - extracted
+     - 7 ps
+     - RVT buffers
+
+The clock tree stage repairs only real violations, and the margin is added at global route, because the drift was measured from that estimate. The 12 ps are the sign-off margin of 5 ps plus 6.4 ps, the loss of hold slack from the global-route estimate to the extracted design at the first percentile of endpoints in run F5, rounded up. Most of the repair is thus done before detailed routing, because a large repair on finished wiring stalls the router (runs E1 and E4). The routed ECO stage repairs only the endpoints left under 7 ps, which leaves 2 ps for the change in extraction after its own route.
+
+The platform's dont-use list bars the kit's RVT delay cells (HB1xp67 to HB4xp67). The flow frees them for hold repair alone, because one HB4xp67 gives the delay of two or three BUFx2 (1,539 delay cells against 1,979 BUFx2 for the same endpoints in run C2).
+
+Every timing session on the extracted design reads the parasitics before the constraints, as the sign-off does, because the port budgets count from the mean clock arrival that the constraints measure when they are read.
 
 Release 1.1
 -----------
 
-Release 1.1 adds LINE_COUNT to release 1.0 (commit 51ed9f6) and changes nothing else in the function. It is made as a functional ECO on the finished database of release 1.0, not by a rebuild. The RTL, flow scripts, reference model, test vectors and testbench of release 1.0 stay as they are, so ``make`` still rebuilds release 1.0, and its hand-off set must keep the checksums of its release notes. The changes of release 1.1 to the RTL, the model, the vectors and the testbench are patches in ``eco/``, which make applies to a copy under ``build/``.
+Release 1.1 (commit a4ca591) added LINE_COUNT to release 1.0 and changed nothing else in the function. It was made as a functional ECO on the finished database of release 1.0. Its changes to the RTL, the model, the vectors and the testbench were patches applied to a copy, and a scripted stage placed the new cells into free sites of the released layout and routed the changed nets. It had its own sign-off configuration, which held the pins, outline and placement of release 1.0. The 24 new flops hung on a clock leaf of their own, and the chains grew to five of 643 flops and three of 642.
 
-The ECO is a scripted stage on the final database of release 1.0. New cells go into free sites, and no placed cell of release 1.0 is moved or removed. Fill is the exception, because it covers every free site after routing, so the stage takes it out and places it again around the new cells. The changed nets are routed, and with them the release nets whose M1 or M2 wires cross a new cell, since the router moves a net only along guides that an unchanged net does not have (run E4).
+The main line has since taken those patches into its RTL, model and vectors, so LINE_COUNT is now built from synthesis like every other register. The ECO sources and stage remain at the release commits, and ``make signoff`` in a clean clone of a release commit rebuilds that release.
 
-Release 1.1 has its own sign-off configuration, ``signoff/mariner_trr_eco.toml``. It reads the same locked limits, holds the ports, pins, pin order, outline and placement of release 1.0 in a ``[frozen]`` table, and sets its own goals on the size of the change. Equivalence is judged against a synthesis of the patched RTL. Timing keeps the margins of release 1.0: setup at SS in ``func``, and hold at FF with at least 5 ps in both modes (section Hold margin).
+Release 1.2
+-----------
 
-Clock
-~~~~~
+Release 1.2 recovers power and area. Release 1.1 spends 17.53 mW of its own on the workload run at TT, beside the SRAMs (run F5), and the ASIC carries eight instances. Release 1.2 is a drop-in replacement for release 1.1 with new timing, power, scan and abstract views. It is a new implementation from synthesis, not an ECO.
 
-The new flops hang on a new clock leaf buffer placed beside them and fed from an existing clock net above the leaves, so no leaf of release 1.0 changes its load. Run F3 left 6.2 ps of setup slack at SS and a hold slack at FF only 2.4 ps above the 5 ps margin, and 24 more clock pins on an existing leaf would move the clock arrival of every sink on that leaf. The latency of the new sinks and the largest change of latency at an existing sink are reported from the ECO database in the run record of the ECO.
+It keeps release 1.1's function and register map, its ports, pin shapes, pin order and outline, its macros and their places, its clock, its modes and its port budgets. The sign-off holds the ports, the pins, the pin order, the outline and the macro places against release 1.1's die, rows, macros and pins, written from release 1.1's final database.
 
-The ECO stage of release 1.0 drops the clock tree's double-spacing rule before its route, because its repairs touch no clock net and the finished clock wires already meet the default rules (run E3). The new leaf and the net that feeds it are changed clock nets. The finished database of release 1.0 keeps no clock routing rule, since its ECO stage dropped it, and the ECO of release 1.1 routes both nets with the default rules, as every other clock net of the block is routed now. The script gives the reason beside its route: with the rule, the router holds finished clock wires at their drivers to it against the M1 and M2 rails and leaves markers that no pass removes (run E2).
+Release 1.1 leaves 260 of the 313 M6 tracks and 258 of the 313 M7 tracks over the keep-out free, and the top may route the process monitor's nets on them. The block's wires over the keep-out are routed anew in release 1.2, so every track that release 1.1 leaves free must stay free. The flow therefore puts obstructions on M6 and M7 over the keep-out while it routes, so that the block's signals go round the box on those layers as they already do on M1 to M5, and takes them out after routing, so that the abstract shows the box open above M5 as before. Only the supply straps, which the grid lays as in release 1.1, cross the box. The project's check compares the final database with release 1.1's list of free tracks.
 
-Scan
-~~~~
+.. list-table:: Targets
+   :header-rows: 1
 
-The 24 new flops join the chains so that these stay within one flop of each other, even where a chain must run to the configuration unit and back. This gives 5,141 scan flops in five chains of 643 and three of 642. The polarity of a chain changes with its length, so the scan chain description is traced again from the ECO database and handed over as the scan view of release 1.1. The scan view of release 1.0 stays as it was.
+   * - Figure
+     - Release 1.1 (run F5)
+     - Release 1.2
+   * - Block's own power on the workload run at TT (total less the SRAM figure)
+     - 17.53 mW
+     - at most 15.8 mW, a cut of about 10%
+   * - SRAM power figure
+     - 21.625 mW
+     - within 1% of release 1.1's
+   * - Standard-cell area
+     - 7,264.6 um2
+     - at most 7,264.6 um2
+   * - Hold buffers and delay cells, counted by one script on both final databases
+     - 3,256
+     - at most half of release 1.1's (1,628)
+   * - Setup at SS in ``func``
+     - +6.2 ps
+     - not negative
+   * - Hold at FF in both modes
+     - +7.4 ps
+     - at least 5 ps (section Hold margin)
+   * - Clock-pin slew
+     - 54.3 ps
+     - at most 60 ps
+   * - Port-register skew
+     - 32.0 ps
+     - at most 44.4 ps
+   * - Scan
+     - eight chains of 643 and 642 flops
+     - eight chains within one flop of each other
+
+The power goal is set on the block's own power, because the SRAM figure holds the stated 20.5 mW of the eight macros and about 1.1 mW that their Liberty copies add, and no saving may come from that part. The SRAM figure is therefore held to release 1.1's. Every locked limit holds as before, and the power figures come from release 1.1's locked testbench and vectors. Utilization falls below 54% as the cell area is recovered, because the outline stays as fixed at RTL freeze.
+
+.. list-table:: Release 1.1's own power on the workload run at TT (run F5 database, ``make breakdown``)
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - Clock buffers
+     - 5.573
+   * - Dummy loads
+     - 0.366
+   * - Clock gates
+     - 0.187
+   * - Registers, of which 4.495 at their clock pins
+     - 6.018
+   * - Hold buffers
+     - 0.384
+   * - Port buffers
+     - 0.040
+   * - Other repair buffers
+     - 2.037
+   * - Combinational logic
+     - 2.924
+   * - Total
+     - 17.529
+
+Release 1.1's tree has 635 BUFx12, 113 BUFx8 and 384 dummy loads under 129 clock gates, with 5 to 7 buffer levels and a latency of 235.6 to 291.2 ps at SS. Of its 3,256 hold cells, 1,832 sit on scan links alone, 1,058 on SRAM inputs, 336 on register data inputs, 29 on other logic and one on ``scan_en``. Run F7 repeats this breakdown on release 1.1 rebuilt by one command.
+
+Levers taken, each measured before it was chosen:
+
+- Clock gating of the configuration registers and the command word, 303 flops with about 0.43 mW of release 1.1's register clock-pin power at TT (section Configuration unit).
+- Scan order from the clock-gate groups. 97.1% of scan links join two flops on one clock net, against 45.2% for release 1.1's stripes, and at the clock tree stage of one placement the hold cells fell from 3,312 to 1,673 (on scan links from 1,983 to 118).
+- A clock tree built for power, with BUFx6f roots, BUFx4 leaves and no dummy loads, which took the estimated clock power of one placement from 6.38 to 4.19 mW (run C2).
+- Hold repair with the kit's delay cells and a margin set from the drift measured in run F5 (section Hold margin).
+
+Downsizing was not taken. ``repair_timing -recover_power`` at the clock tree stage saved about 0.05 mW of estimated power and took setup TNS from -168 ps to -8,606 ps (run C2).

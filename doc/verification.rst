@@ -3,6 +3,8 @@ Mariner-TRR verification
 
 The block is checked against the reference model at stream level. The model in ``model/trr_model.py`` was written from the specification before the RTL, and ``model/gen_cases.py`` turns it into the vector files in ``tests/cases/``. The top-level testbench in ``tb/mariner_trr_tb.sv`` is written from the specification. It drives the three streams with the timing of each run, and compares every output beat with the model's, in order.
 
+The main line has release 1.1's function, so the model and the vectors include LINE_COUNT, and the bench runs on ``rtl/`` and ``tests/cases/`` directly. The testbench and the vectors are locked, and the lock carries ``tb/pending``, the project's list of open items. The RTL is not locked.
+
 Vector cases
 ------------
 
@@ -33,131 +35,10 @@ Each case has three files: the reference input beats, the records and the expect
      - 4
      - four short swaths, each opened by a configuration packet, for resets in mid-traffic
 
-Testbench runs
---------------
+LINE_COUNT readbacks
+~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Case
-     - Stimulus
-     - Covers
-   * - ``workload``
-     - workload
-     - gapless neighbours; prints ``FIGURE cycles_per_line``
-     - throughput, DR-09, power activity
-   * - ``paced``
-     - workload
-     - 16 idle input cycles a line at random beats; prints ``FIGURE paced_cycles_per_line``
-     - DR-09
-   * - ``input_gaps``
-     - workload
-     - ``s_ref_tvalid`` gaps of 1 to 5 cycles at random beats, always at the first four beats and at beats 99 and 254
-     - DR-01
-   * - ``output_stalls`` (two seeds)
-     - workload
-     - random ``m_ref_tready`` with one- and two-cycle drops, AXI4-Stream stability checks
-     - DR-02, DR-04
-   * - ``traj_queue``
-     - reset
-     - three records queued at reset release, back-to-back records
-     - DR-03
-   * - ``reset_stall``
-     - reset
-     - a one-cycle reset during a long ``m_ref_tready`` stall
-     - DR-05
-   * - ``reset_midline``
-     - reset
-     - resets in mid-line with the renderer going on, transfers offered in every cycle around the reset, an access in the first cycle after it on every port, a reset right after a TLAST
-     - DR-06, DR-16, DR-21
-   * - ``config``
-     - config
-     - random gaps and ``m_ref_tready`` drops
-     - DR-14, shadow and active copies
-   * - ``arith``
-     - arith
-     - gapless
-     - DR-10, DR-12, DR-19, DR-22
-   * - ``history``
-     - history
-     - paced input, so stalls fall on reads of real records
-     - DR-11, DR-13, DR-04
-   * - ``swaths``
-     - swaths
-     - gapless
-     - DR-20, zone boundaries
-
-Within a segment the output must equal the model's exactly. At a reset, the beats received so far must be a prefix of the segment's output, and the next segment must then come out whole. The bench also checks that the readies and ``m_ref_tvalid`` fall on the edge after ``rst_n`` is sampled low, that no control output is unknown after reset, and it ends a run with BENCH FAIL after 20,000 cycles without an output beat.
-
-Results
--------
-
-Figures come from ``signoff run signoff/mariner_trr.toml --only lock,design,bench,coverage,mutants`` at commit 4573613 (ZONES = 3).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - bench
-     - 12 runs pass, 2.5 s of simulation together
-   * - cycles per line, gapless
-     - 272 (limit 272)
-   * - cycles per line, paced
-     - 284.38
-   * - coverage
-     - 100% of lines and 100% of branches, no exclusion
-   * - mutants
-     - 29 of 30 over all modules and 19 of 20 in control logic caught (bars 26 and 14), after the tests below
-
-Four mutants survived earlier benches and each got a better test. Two kept the configuration's active copy loading outside the line start, which the ``config`` case now shows with a packet taken while the job of a one-beat line still runs. One stuck a bit of the trajectory read hold, which the ``history`` run now reaches by pacing its input. One held bit 7 of a horizontal tap-6 weight at zero, which no case reached because no kernel had an outer weight of 128 or more, and the ``history`` case now has a six-pixel step that gives such kernels. Two survivors are left, and both are equivalent by reasoning, not by proof:
-
-- Bit 7 of the line buffer's beat index, inverted. That bit is used only on odd beats (read and write addresses, the last-beat test), and the inversion changes it only on even beats.
-- Bit 7 of the trajectory fill counter's reset value. The first line after every reset starts a swath, which sets the counter to 1, so its reset value is never read.
-
-The project's own checks
-------------------------
-
-- ``model/test_model.py``: 16 hand-worked values from the specification. A copy of the model without the yaw rounding, and one with the vertical taps reversed, each failed it.
-- ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
-- ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
-- The same script on the final database (``make check-final``) holds the specification's targets that the sign-off tool does not measure: utilization by the specification's formula (DR-08), the placed-cell count against the planned 50,000 within a fifth (DR-18), SLVT at most 28% of cells, no cell and no M1 to M5 shape of any net in the keep-out (signal wires read segment by segment and via by via from each net's wire, router patches judged on the GDS by ``make check-keepout-gds``), pins on their edges and on M4 or M5, the scan chains, and no signal wire above M7. ``make check-final-damaged`` runs it on a copy of the final database with an added signal wire across the keep-out on M3 that goes on up to M8, and passes only if both the keep-out and the layer items fail. An earlier version of the layer item stopped reading a wire at its first patch, and it had never run on a routed database.
-- ``scripts/check_hold_margin.sh`` (``make check-hold-margin``) holds the finished design's hold slack at FF in ``func`` and ``shift``, from the finish stage's reports on the extracted parasitics, to the block's sign-off margin of 5 ps. It failed on the F2 build (+0.83 ps in both modes), and ``make check-hold-margin-damaged`` shows it failing on a copy of the figures 1 ps under the margin.
-- ``scripts/check_abstract.py`` (``make check-abstract``) reads the abstract and fails on any pin or obstruction over the keep-out on the implant layers, M1 to M5 and V1 to V4, and on M6 or M7 without an obstruction there or with one that covers the whole box. It failed on the abstract of run F2 (13 layers) and passes on the abstract written from the F2 database by the current views stage. ``make check-abstract-damaged`` shows it failing on a copy with one M3 obstruction at the keep-out's centre.
-- ``scripts/keepout_tracks.tcl`` (``make keepout-tracks``) counts what crosses above the keep-out for the integration notes. It failed on a database that could not be read, on the placed database (no routed signal wires) and on a routed copy with an M3 wire across the box. A truncated database made OpenROAD crash and hang in its stack-trace handler, which the script does not guard against.
-- The sign-off configuration has a fault for each damaged copy above (``[[fault]]``), made by the same damage scripts (``scripts/damage_floorplan.tcl``, ``scripts/damage_gds.py``, ``scripts/scan_shift_damage.tcl``, ``scripts/damage_file.sh`` and two patches in ``tests/cases/faults/``). The four-state, scan and final-wire faults run at a release only, because each takes minutes.
-- The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
-
-Four-state and scan shift simulations
--------------------------------------
-
-``make xcheck`` runs ``tb/mariner_trr_xcheck_tb.sv`` in Icarus with every register starting unknown and a behavioural stand-in for the kit's clock gate written under ``build/``. After a four-cycle reset it sends the workload case's configuration, first ten lines and records, and checks that no control output is unknown from edge r + 3 on and that ``m_ref_tdata`` has no unknown bit while ``m_ref_tvalid`` is high (DR-15). All 1,792 beats of the seven output lines match the model, and the reset edges agree with the specification's table. ``make xcheck-damaged`` shows it failing on a copy without the zero-forcing of unwritten line buffers (768 beats of lines 0 to 2 carry unknown data) and on a copy whose output slice has lost its reset.
-
-``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (in release 1.0, chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
-
-Full sign-off run
------------------
-
-The full sign-off of the frozen design is run F3 (sign-off at commit c179562, on the block rebuilt from a clean clone), which ended SIGNOFF PASS with 29 checks passing. The bench passed all twelve runs on the RTL and on both netlists (gatesim, 24 of 24, from random starts and from all ones), coverage stayed at 100% of lines and branches, and mutants at 29 of 30 and 19 of 20. The final netlist was proved equal to the synthesized one with ``scan_en`` at 0. The ``rtl`` check matched every register of the RTL, with 622 of its 16,575 compare points resting on 20,000 random cycles rather than a proof. ``faults`` caught the five faults planted in the project's own checks that run outside a release (floorplan macro, floorplan pin, GDS keep-out, hold margin, abstract).
-
-The first sign-off of that build (F3a) showed hold +4.67 ps at FF on ``rst_n``, under the 5 ps margin, where the flow's own report had +7.44 ps. The flow read the constraints before the parasitics, so its port budgets counted from another register than the sign-off's. The ECO stage and the finish stage's timing now read the parasitics first, and F3 ends at +7.36 ps by the sign-off in both modes.
-
-The earlier runs F1 and F2 found four RTL registers that synthesis removes as constants (``readback_data[31]`` and ``yaw_sum[24]`` of the along-scan splat units), which the RTL no longer stores, and four outputs that the written netlist joined to their buffers' inputs, which the placement step now prevents by naming the nets.
-
-The project's own checks of the F3 build all passed: ``make xcheck``, ``make scan-sim`` (on the final netlist, eight chains, 896 shift cycles at 10 ns), ``make check-final`` (utilization 53.31%, 56,013 cells, SLVT 7.78%, keep-out, pins, chains and layers), ``make check-keepout-gds``, ``make check-hold-margin`` (+7.36 ps in both modes), ``make check-abstract``, and the damaged copies of each, which failed as they must.
-
-Not run
--------
-
-- The five slow faults (four-state run, scan shift, final wire) outside a release; the release run covers them.
-- DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
-- Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
-
-Release 1.1
------------
-
-Release 1.1 adds LINE_COUNT at address 0x05. Its model, vector and testbench changes are patches in ``eco/``, which ``make eco-source`` applies with the RTL patch to a fresh copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` under ``build/eco/src/``, so the release's files stay as they are. The model resets the count to 0xFFFFFF, steps it at every line start and answers 0x05 from it. Address 0x05 is known, and a write to it changes nothing. The testbench checks registers only through the model's readback beats, so its one change is the folder it reads the vectors from. The bench keeps its twelve runs, and the new readbacks sit in gaps of existing cases. The ``workload`` and ``arith`` vectors are unchanged.
+The LINE_COUNT readbacks of release 1.1 sit in gaps of the existing cases, and the ``workload`` and ``arith`` vectors have none.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +81,160 @@ Release 1.1 adds LINE_COUNT at address 0x05. Its model, vector and testbench cha
      - LINE_COUNT (0x85000100)
      - the carry into bit 8
 
-The write to 0x05 in the gap before line 5 of ``config`` now goes to 0x06. That gap also reads 0x7F and the missing zone, so the write rule and the read rule of BAD_ADDRESS each mask the other there, as they did in release 1.0. The gaps before lines 8 and 17 test each rule alone. The model's unit tests gain two values, a LINE_COUNT readback sequence and the wrap from 0xFFFFFF to 0.
+In release 1.1 the write to 0x05 in the gap before line 5 of ``config`` moved to 0x06 (ECO-05). That gap also reads 0x7F and the missing zone, so the write rule and the read rule of BAD_ADDRESS each mask the other there, as they did in release 1.0. The gaps before lines 8 and 17 test each rule alone. The model's unit tests gained two values, a LINE_COUNT readback sequence and the wrap from 0xFFFFFF to 0.
 
-Results of the eco-bench run of this change (``signoff run signoff/mariner_trr_eco.toml --only lock,design,bench,coverage,mutants``):
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Stimulus
+     - Covers
+   * - ``workload``
+     - workload
+     - gapless neighbours; prints ``FIGURE cycles_per_line``
+     - throughput, DR-09, power activity
+   * - ``paced``
+     - workload
+     - 16 idle input cycles a line at random beats; prints ``FIGURE paced_cycles_per_line``
+     - DR-09
+   * - ``input_gaps``
+     - workload
+     - ``s_ref_tvalid`` gaps of 1 to 5 cycles at random beats, always at the first four beats and at beats 99 and 254
+     - DR-01
+   * - ``output_stalls`` (two seeds)
+     - workload
+     - random ``m_ref_tready`` with one- and two-cycle drops, AXI4-Stream stability checks
+     - DR-02, DR-04
+   * - ``traj_queue``
+     - reset
+     - three records queued at reset release, back-to-back records
+     - DR-03
+   * - ``reset_stall``
+     - reset
+     - a one-cycle reset during a long ``m_ref_tready`` stall
+     - DR-05
+   * - ``reset_midline``
+     - reset
+     - resets in mid-line with the renderer going on, transfers offered in every cycle around the reset, an access in the first cycle after it on every port, a reset right after a TLAST
+     - DR-06, DR-16, DR-21, ECO-04
+   * - ``config``
+     - config
+     - random gaps and ``m_ref_tready`` drops
+     - DR-14, shadow and active copies, ECO-04, ECO-05
+   * - ``arith``
+     - arith
+     - gapless
+     - DR-10, DR-12, DR-19, DR-22
+   * - ``history``
+     - history
+     - paced input, so stalls fall on reads of real records
+     - DR-11, DR-13, DR-04
+   * - ``swaths``
+     - swaths
+     - gapless
+     - DR-20, zone boundaries, ECO-03
+
+Within a segment the output must equal the model's exactly. At a reset, the beats received so far must be a prefix of the segment's output, and the next segment must then come out whole. The bench also checks that the readies and ``m_ref_tvalid`` fall on the edge after ``rst_n`` is sampled low, that no control output is unknown after reset, and it ends a run with BENCH FAIL after 20,000 cycles without an output beat.
+
+Results
+-------
+
+The main line's figures come from the sign-off command's ``bench``, ``coverage`` and ``mutants`` checks at commit 704907b (ZONES = 3). That commit put the configuration registers, the line count, the readback request addresses and answer word and the ingress command word behind twelve clock gates, 303 flops in all, with the reset in the enables of the groups that have one, and gave ``trr_config`` a ``scan_en`` input (specification, section Configuration unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 runs pass on the locked testbench and vectors
+   * - coverage
+     - 100% of lines and 100% of branches
+   * - mutants
+     - 29 of 30 over all modules and 19 of 20 in control logic caught (bars 26 and 14)
+
+The two survivors and a probe of the new reset terms are listed below. The bench is locked, so none of them can get a better test in this release.
+
+Known weaknesses
+----------------
+
+- Mutant 110 in control logic, ``u_kernel_regs.u_along_gate.enable`` inverted (``rtl/trr_kernel_regs.sv``, line 140), passes all twelve runs. Commit 704907b did not touch that file, but it changed the RTL from which the command draws its mutants, and no earlier sample held this one. It has not been shown equivalent, so it is a gap of the locked bench.
+- Bit 7 of the line buffer's beat index, inverted (``u_line_buffer.beat[7]``, ``rtl/trr_line_buffer.sv``, line 40), survives as in releases 1.0 and 1.1. It is equivalent by reasoning (section Release 1.0).
+- The reset term in the enable of the active copies' clock gate. We ran a copy of the RTL without it, and neither the bench nor the four-state run failed. The active copies' reset value never reaches a port, because every use of them follows a line start that reloads them. The RTL keeps the term so that the state after reset is unchanged, but no test holds it.
+- The line count's reset in four-state simulation. The four-state run sends the workload case, which reads no register back, and in release 1.1 a copy whose ``line_count`` had lost its reset passed it. Run by hand on the ``reset`` case, the four-state testbench showed the unknown count in the first readback (``85xxxxxx``), but that testbench counts pixel beats only, so it failed the undamaged RTL there too, on the four readback beats.
+- The wrap of the count at 2^24 in the RTL, which needs 16.7 million lines. The model's wrap is a unit test.
+
+The project's own checks
+------------------------
+
+- ``model/test_model.py``: 16 hand-worked values from the specification. A copy of the model without the yaw rounding, and one with the vertical taps reversed, each failed it.
+- ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
+- ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
+- The same script on the final database (``make check-final``) holds the specification's targets that the sign-off tool does not measure: utilization by the specification's formula (DR-08), the placed-cell count against the planned 50,000 within a fifth (DR-18), SLVT at most 28% of cells, no cell and no M1 to M5 shape of any net in the keep-out (signal wires read segment by segment and via by via from each net's wire, router patches judged on the GDS by ``make check-keepout-gds``), pins on their edges and on M4 or M5, the scan chains, and no signal wire above M7. ``make check-final-damaged`` runs it on a copy of the final database with an added signal wire across the keep-out on M3 that goes on up to M8, and passes only if both the keep-out and the layer items fail. An earlier version of the layer item stopped reading a wire at its first patch, and it had never run on a routed database.
+- ``scripts/check_hold_margin.sh`` (``make check-hold-margin``) holds the finished design's hold slack at FF in ``func`` and ``shift``, from the finish stage's reports on the extracted parasitics, to the block's sign-off margin of 5 ps. It failed on the F2 build (+0.83 ps in both modes), and ``make check-hold-margin-damaged`` shows it failing on a copy of the figures 1 ps under the margin.
+- ``scripts/check_abstract.py`` (``make check-abstract``) reads the abstract and fails on any pin or obstruction over the keep-out on the implant layers, M1 to M5 and V1 to V4, and on M6 or M7 without an obstruction there or with one that covers the whole box. It failed on the abstract of run F2 (13 layers) and passes on the abstract written from the F2 database by the current views stage. ``make check-abstract-damaged`` shows it failing on a copy with one M3 obstruction at the keep-out's centre.
+- ``scripts/keepout_tracks.tcl`` (``make keepout-tracks``) counts what crosses above the keep-out for the integration notes. It failed on a database that could not be read, on the placed database (no routed signal wires) and on a routed copy with an M3 wire across the box. A truncated database made OpenROAD crash and hang in its stack-trace handler, which the script does not guard against.
+- The same script with release 1.1's list of free tracks (``make check-keepout-tracks``) fails when anything of the block lies on an M6 or M7 track that release 1.1 leaves free over the keep-out (PWR-03). ``make check-keepout-tracks-damaged`` puts one signal wire on a listed M6 track across the box and passes only if the check fails on that track alone.
+- ``scripts/hold_cells.tcl`` (``make check-hold-cells``) counts the hold buffers and delay cells of the final database and fails above half of release 1.1's 3,256, which the same script counted on release 1.1's final database of run F5. ``make check-hold-cells-damaged`` adds one unplaced hold buffer more than that limit and passes only if the check fails on the count. Both new checks were seen to fail on their damaged copies when they were added.
+- The sign-off configuration has a fault for each damaged copy above (``[[fault]]``, the hold-cell and reserved-track faults among them), made by the same damage scripts (``scripts/damage_floorplan.tcl``, ``scripts/damage_gds.py``, ``scripts/scan_shift_damage.tcl``, ``scripts/damage_file.sh`` and two patches in ``tests/cases/faults/``). The four-state, scan and final-wire faults run at a release only, because each takes minutes.
+- The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
+
+Four-state and scan shift simulations
+-------------------------------------
+
+``make xcheck`` runs ``tb/mariner_trr_xcheck_tb.sv`` in Icarus with every register starting unknown and a behavioural stand-in for the kit's clock gate written under ``build/``. After a four-cycle reset it sends the workload case's configuration, first ten lines and records, and checks that no control output is unknown from edge r + 3 on and that ``m_ref_tdata`` has no unknown bit while ``m_ref_tvalid`` is high (DR-15). All 1,792 beats of the seven output lines matched the model in releases 1.0 and 1.1, and the reset edges agree with the specification's table. ``make xcheck-damaged`` shows it failing on a copy without the zero-forcing of unwritten line buffers (768 beats of lines 0 to 2 carry unknown data) and on a copy whose output slice has lost its reset.
+
+``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (in release 1.0, chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted, and in release 1.1 five chains of 643, inverted, and three of 642, not inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
+
+Release 1.0
+-----------
+
+Release 1.0's bench figures come from ``signoff run signoff/mariner_trr.toml --only lock,design,bench,coverage,mutants`` at commit 4573613 (ZONES = 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 runs pass, 2.5 s of simulation together
+   * - cycles per line, gapless
+     - 272 (limit 272)
+   * - cycles per line, paced
+     - 284.38
+   * - coverage
+     - 100% of lines and 100% of branches, no exclusion
+   * - mutants
+     - 29 of 30 over all modules and 19 of 20 in control logic caught (bars 26 and 14), after the tests below
+
+Four mutants survived earlier benches and each got a better test. Two kept the configuration's active copy loading outside the line start, which the ``config`` case now shows with a packet taken while the job of a one-beat line still runs. One stuck a bit of the trajectory read hold, which the ``history`` run now reaches by pacing its input. One held bit 7 of a horizontal tap-6 weight at zero, which no case reached because no kernel had an outer weight of 128 or more, and the ``history`` case now has a six-pixel step that gives such kernels. Two survivors are left, and both are equivalent by reasoning, not by proof:
+
+- Bit 7 of the line buffer's beat index, inverted. That bit is used only on odd beats (read and write addresses, the last-beat test), and the inversion changes it only on even beats.
+- Bit 7 of the trajectory fill counter's reset value. The first line after every reset starts a swath, which sets the counter to 1, so its reset value is never read.
+
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The full sign-off of release 1.0's frozen design is run F3 (sign-off at commit c179562, on the block rebuilt from a clean clone), which ended SIGNOFF PASS with 29 checks passing. The bench passed all twelve runs on the RTL and on both netlists (gatesim, 24 of 24, from random starts and from all ones), coverage stayed at 100% of lines and branches, and mutants at 29 of 30 and 19 of 20. The final netlist was proved equal to the synthesized one with ``scan_en`` at 0. The ``rtl`` check matched every register of the RTL, with 622 of its 16,575 compare points resting on 20,000 random cycles rather than a proof. ``faults`` caught the five faults planted in the project's own checks that run outside a release (floorplan macro, floorplan pin, GDS keep-out, hold margin, abstract).
+
+The first sign-off of that build (F3a) showed hold +4.67 ps at FF on ``rst_n``, under the 5 ps margin, where the flow's own report had +7.44 ps. The flow read the constraints before the parasitics, so its port budgets counted from another register than the sign-off's. The ECO stage and the finish stage's timing now read the parasitics first, and F3 ends at +7.36 ps by the sign-off in both modes.
+
+The earlier runs F1 and F2 found four RTL registers that synthesis removes as constants (``readback_data[31]`` and ``yaw_sum[24]`` of the along-scan splat units), which the RTL no longer stores, and four outputs that the written netlist joined to their buffers' inputs, which the placement step now prevents by naming the nets.
+
+The project's own checks of the F3 build all passed: ``make xcheck``, ``make scan-sim`` (on the final netlist, eight chains, 896 shift cycles at 10 ns), ``make check-final`` (utilization 53.31%, 56,013 cells, SLVT 7.78%, keep-out, pins, chains and layers), ``make check-keepout-gds``, ``make check-hold-margin`` (+7.36 ps in both modes), ``make check-abstract``, and the damaged copies of each, which failed as they must.
+
+Release 1.1
+-----------
+
+Release 1.1 added LINE_COUNT at address 0x05. The model resets the count to 0xFFFFFF, steps it at every line start and answers 0x05 from it. Address 0x05 is known, and a write to it changes nothing. The testbench checks registers only through the model's readback beats, so it did not change and kept its twelve runs, and the new readbacks went into gaps of existing cases (section LINE_COUNT readbacks).
+
+While release 1.1 was an ECO, these changes were patches in ``eco/`` that make applied to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` under ``build/``, and the testbench's one change in the copy was the folder it read the vectors from. The copy had its own targets for the bench, the vector check and the four-state run. Commit 0097705 applied the patches to the main line, where ``gen_cases.py --check`` matched all 18 vector files, and commit 94d3887 removed ``eco/`` with those targets. The results in this section are those of the copy, at the release.
+
+The function checks of the ECO configuration on the copy gave:
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +250,7 @@ Results of the eco-bench run of this change (``signoff run signoff/mariner_trr_e
    * - mutants
      - 29 of 30 over all modules (one more proved equivalent) and 20 of 20 in control logic (one set aside by the command's rule), bars 26 and 14
 
-The survivor is bit 7 of the line buffer's beat index, inverted, which release 1.0 also left and which is equivalent by reasoning (section Results). The mutant set aside is bit 7 of the trajectory fill counter's reset value, the other survivor of release 1.0. No drawn mutant fell on the count, its address decode or its answer.
+The survivor is bit 7 of the line buffer's beat index, inverted, which release 1.0 also left and which is equivalent by reasoning (section Release 1.0). The mutant set aside is bit 7 of the trajectory fill counter's reset value, the other survivor of release 1.0. No drawn mutant fell on the count, its address decode or its answer.
 
 We therefore tried the new readbacks on ten mutants of ``trr_config.sv`` made by hand in a scratch copy, each run through all twelve runs outside the sign-off command:
 
@@ -246,15 +278,14 @@ We therefore tried the new readbacks on ten mutants of ``trr_config.sv`` made by
 
 The last one is equivalent by reasoning. The two differ only if the advance is low in phase 0, while ``line_start`` is high. ``line_start`` rises only at an advance edge, and the advance falls two edges after the FIFO reaches six entries or the ingress starves. The FIFO takes no beat from phase 269 to phase 1, and no line is being taken in phases 270 and 271, so neither can happen in time. A probe in the same scratch copy found no cycle with ``line_start`` high and the advance low in any of the twelve runs. The release 1.0 RTL run against the 1.1 vectors fails ``config``, ``swaths``, ``history``, ``traj_queue``, ``reset_stall`` and ``reset_midline`` and passes the six others.
 
-The project's own checks of release 1.1:
+The copy's own checks passed, and each failed on its damaged input. The vector check regenerated the 18 vector files from the patched model, compared them with the copy (CHECK PASS) and ran the model's 18 unit tests. One readback word of ``config.out`` changed from 0x85000007 to 0x85000008 made it fail, and so did a model without 0x05 among the known addresses (one unit test and three vector files). The step that made the copy stopped on a patch that did not apply exactly and left no copy behind, which we saw with an edited ``bench.patch``. The four-state run on the patched RTL passed (XCHECK PASS, 1,792 of 1,792 beats, control outputs known from edge 3) and failed on the patched RTL without the zero-forcing of unwritten line buffers and with an output slice that had lost its reset.
 
-- ``make eco-vectors`` regenerates the 18 vector files from the patched model and compares them with the copy (CHECK PASS), then runs the model's 18 unit tests. One readback word of ``config.out`` changed from 0x85000007 to 0x85000008 made it fail, and so did a model without 0x05 among the known addresses (one unit test and three vector files).
-- ``make eco-source`` stops on a patch that does not apply exactly, and leaves no copy behind. We saw this with an edited ``bench.patch``.
-- ``make eco-xcheck`` runs the four-state simulation on the patched RTL (XCHECK PASS, 1,792 of 1,792 beats, control outputs known from edge 3). It reads the release's workload vectors and four-state testbench, so it first checks that the copy's workload vectors are the release's. ``make eco-xcheck-damaged`` shows it failing on the patched RTL without the zero-forcing of unwritten line buffers and with an output slice that has lost its reset.
+In run F5 the ECO configuration's gate-level simulation passed its 24 runs on the synthesis of the patched RTL and on the ECO's final netlist, ``equiv`` proved the final netlist equal to that synthesis and ``rtl`` compared it with the patched RTL. On the ECO database, the scan shift simulation shifted all eight chains of the 1.1 description (five of 643 flops, inverted, three of 642, true, 5,141 in all), the floorplan and scan check found the chains within one flop, and the hold margin, keep-out and abstract checks passed, each also failing on its damaged input. The ECO configuration's faults planted damage in copies of the ECO database for these checks.
 
-In run F5 the ECO configuration's gate-level simulation passed its 24 runs on the synthesis of the patched RTL and on the ECO's final netlist, ``equiv`` proved the final netlist equal to that synthesis and ``rtl`` compared it with the patched RTL. On the ECO database, ``make eco-scan-sim`` shifted all eight chains of the 1.1 description (five of 643 flops, inverted, three of 642, true, 5,141 in all), the floorplan and scan check found the chains within one flop, and the hold margin, keep-out and abstract checks passed, each also failing on its damaged input. The ECO configuration's faults plant damage in copies of the ECO database for these checks.
+Not run
+-------
 
-Not run or not checked in release 1.1:
-
-- The line count's reset in four-state simulation. A copy whose ``line_count`` lost its reset passed ``make eco-xcheck``, because the workload case reads no register back. Run by hand on the 1.1 ``reset`` case, the four-state testbench showed the unknown count in the first readback (``85xxxxxx``). That testbench counts pixel beats only, so it failed the undamaged RTL there too, on the four readback beats.
-- The wrap of the count at 2^24 in the RTL, which needs 16.7 million lines. The model's wrap is a unit test.
+- The five slow faults (four-state run, scan shift, final wire) outside a release. The release run covers them.
+- DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
+- Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
+- Release 1.2's sign-off, its scan shift simulation and its hold, hold-cell and reserved-track checks on a final database. The first release 1.2 pass (run G1) is still running.

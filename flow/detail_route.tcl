@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/keepout.tcl
 
 # DESIGN
 # The global route's guides are kept in its checkpoint, so the detailed router starts from them.
@@ -24,6 +25,7 @@ if {[file exists $drc_file]} {
 
 set open_nets [unrouted_nets]
 if {$open_nets} { error "$open_nets signal nets have no wires after detailed route" }
+uncover_keepout
 # Detailed routing takes most of the stage, so its result is kept before anything else can stop the run.
 write_db $flow_dir/5_2_detailed.odb
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/keepout.tcl
 
 # DESIGN
 # The parasitics come before the constraints, because the port budgets count from the mean clock
@@ -72,6 +73,7 @@ set port_buffers [buffer_ports $port_buffer [clock_ports]]
 puts "port buffers added: $port_buffers"
 
 # REPAIR
+cover_keepout
 remove_fillers
 global_route -start_incremental
 free_scan_enable
@@ -182,6 +184,7 @@ if {$touched && [file exists $drc_file]} {
 }
 set open_nets [unrouted_nets]
 if {$open_nets} { error "$open_nets signal nets have no wires after the ECO route" }
+uncover_keepout
 
 # FILL
 filler_placement $filler_masters

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/keepout.tcl
 
 # DESIGN
 read_built_design $flow_dir/4_cts.odb $::env(SDC_FILE)
@@ -9,6 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
 # GLOBAL ROUTE
+cover_keepout
 # Without -allow_congestion the router stops with an error on overflow it cannot remove.
 tee -variable route_log [list global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $report_dir/route_congestion.rpt]

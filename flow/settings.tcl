@@ -83,6 +83,7 @@ set hold_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}   ;# hold buffers come fr
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
+set reserved_layers {M6 M7}                      ;# kept free over the keep-out for the top
 # Run R1's placed design used at most 34% of M2 in the route estimate and overflowed nowhere, so
 # every layer keeps the platform's 0.25.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
