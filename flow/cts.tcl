@@ -115,6 +115,31 @@ close $handle
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# CLOCK SLEW
+# The register tree's inner nodes also drive ungated flops and the SRAM clock buffers directly, and
+# the builder sizes them for the buffers below. Release 1.1's worst clock pin hung on such a node
+# (54.3 ps at TT, limit 60), and with smaller tree buffers it reached 60 ps in run G1. A tree buffer
+# whose loads see more than the target at SS is made one size larger, until none does.
+set resized_clock_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+    set drivers {}
+    foreach inst [get_cells -quiet {clkbuf_* delaybuf_*}] {
+        set size [lsearch -exact $clock_buffer_sizes [get_property $inst ref_name]]
+        if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1} continue
+        set output [get_pins -of_objects $inst -filter "direction==output"]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+        set worst [tcl::mathfunc::max 0 {*}[lmap load $loads { get_property $load slew_max_rise }]]
+        if {$worst > $clock_slew_target} { dict set drivers [get_full_name $inst] [lindex $clock_buffer_sizes [expr {$size + 1}]] }
+    }
+    if {![dict size $drivers]} break
+    dict for {name master} $drivers {
+        replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+        incr resized_clock_buffers
+    }
+    estimate_parasitics -placement
+}
+puts "clock buffers made larger: $resized_clock_buffers"
 report_clock_tree $report_dir/cts_clock_before_repair.txt
 write_db $flow_dir/4_1_tree.odb
 set before [report_timing_corners cts_before_repair]
@@ -144,6 +169,7 @@ set figures [design_figures]
 dict set figures clock_buffers [count_cells {^(clkbuf|delaybuf|macro_clock_buffer)}]
 dict set figures hold_buffers [count_cells {^hold\d+$}]
 dict set figures delay_cells [count_masters {^HB}]
+dict set figures resized_clock_buffers $resized_clock_buffers
 dict set figures electrical_violations [report_electrical $report_dir/cts_electrical.txt]
 dict set figures before_repair_setup_wns_slow_ps [dict get $before setup_wns_slow_ps]
 dict set figures before_repair_hold_wns_fast_ps [dict get $before hold_wns_fast_ps]

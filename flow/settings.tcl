@@ -73,6 +73,8 @@ set layer_adjustment 0.25
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_root_buffer BUFx6f_ASAP7_75t_L
 set cts_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_target 55                         ;# ps at SS, about 46 ps at TT on placement estimates
 set macro_clock_buffer BUFx12_ASAP7_75t_L           ;# drives the two 25 fF clock pins of one SRAM
 set clock_wire_layer M5                          ;# 19 ohm/um against the platform's 51 for clock wires
 set setup_margin 0                               ;# ps
