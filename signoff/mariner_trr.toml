@@ -53,7 +53,7 @@ figure = "block_power_mw"
 value = "power_mw - macro_power_mw"
 max = 15.8
 
-# The SRAM figure stays within 1% of release 1.1's 21.625 mW (run F5), so that no saving comes from
+# The SRAM figure stays within 1% of release 1.1's 21.625 mW (runs F5 and F7), so that no saving comes from
 # the SRAMs' accounting.
 [[goal]]
 figure = "macro_power_change"
@@ -61,7 +61,7 @@ value = "macro_power_mw / 21.625"
 min = 0.99
 max = 1.01
 
-# No more standard-cell area than release 1.1 (run F5).
+# No more standard-cell area than release 1.1 (runs F5 and F7).
 [[goal]]
 figure = "cell_area_um2"
 max = 7264.6
