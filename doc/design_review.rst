@@ -191,7 +191,7 @@ A second review read the block of run F2 as a top-level team reads a hand-off. I
      - Release 1.1 was signed off in run F5 on a build made by three make commands at three commits (2de0917, 1dec6c0 and a4ca591). It had never been rebuilt by one command from its own commit, yet release 1.2 takes its references from release 1.1's final database.
      - medium
      - ``make signoff`` as one command in a clean clone of commit ac842db, the last commit of release 1.1, with no lock beside the clone, so that ``lock`` reads N/A (PWR-02).
-     - run F7, still running
+     - run F7: one ``make signoff`` of ac842db, both releases SIGNOFF PASS, 22 checksums equal to the release notes
 
 Release 1.1
 -----------
@@ -251,17 +251,17 @@ Release 1.2 keeps the function but changes the implementation, the flow and the 
      - The flow of releases 1.0 and 1.1 repaired hold with 10 ps of margin at the clock tree stage and at global route, and detailed routing still left only +0.83 ps (F2) and +1.08 ps (F3) at FF before the ECO round. A single repair after routing would have to put about 1,500 cells into finished wiring, where ECO rounds of 133 cells (E1) and 171 cells (E4) already stopped on DRT-1231 or stayed at 314 markers.
      - serious
      - A repair stays before detailed routing. It uses the kit's delay cells and a 12 ps margin at global route, the 5 ps sign-off margin plus the drift from the route estimate to the extracted design measured in run F5. The routed ECO stage repairs only what is left, with 7 ps.
-     - the record of run G1, the first release 1.2 pass, still running (hold before and after detailed routing, cells added by each repair), and ``make check-hold-margin`` at sign-off
+     - run G1: +11.6 ps at FF before detailed routing, +3.6 ps after it, +7.0 ps after the routed ECO round, which added one buffer. ``make check-hold-margin`` passes in both modes
    * - PWR-02
      - At commits 51ed9f6 and a4ca591 the ``config``, ``history``, ``reset`` and ``swaths`` vectors are release 1.0's, while the new lock holds release 1.1's. Rebuilt in a clone beside the lock, both releases fail ``lock`` and ``make signoff`` exits 1, the release 1.1 rebuild that gives the breakdown included.
      - serious
      - Older releases are rebuilt in a clone with no lock beside it, where ``lock`` reads N/A, and the run record says so.
-     - run F7, the release 1.1 rebuild, still running (its record quotes the N/A line of ``lock``)
+     - run F7, whose record quotes the N/A line of ``lock``
    * - PWR-03
      - The integration notes invite the top to route the process monitor's nets on the M6 and M7 tracks that are free over the keep-out (260 and 258 of 313 in release 1.1), and the block's clock nets cross the box on M6. A new implementation routes those layers anew, so a top wire on a track that release 1.1 leaves free can short to a release 1.2 wire while ``frozen`` still passes on ports, pins, pin order and outline.
      - serious
      - Every track that release 1.1 leaves free over the keep-out stays free, checked against release 1.1's list. The integration notes tell the top to check its wires over the block against the new abstract.
-     - ``make check-keepout-tracks`` on the final database, and its fault with one wire on a reserved track
+     - ``make check-keepout-tracks`` on the final database (run G1: 260 of 260 and 258 of 258 still free), and its fault with one wire on a reserved track
    * - PWR-04
      - A locked ``tb/`` without a ``tb/pending`` counts as an empty locked list to which only tool rows may be added. A missed goal could not be listed, and ``lock`` in CI would fail.
      - serious
@@ -271,21 +271,21 @@ Release 1.2 keeps the function but changes the implementation, the flow and the 
      - Run F5 took 114 minutes for release 1.0 from synthesis, 44 for the ECO and 26 for the two sign-offs, so a release 1.1 rebuild needs about 3.1 hours. A release 1.2 pass with sign-off needs about 2.1 hours and the closing ``make signoff`` with ``--release`` about 2.4 hours. In a row that is 7.6 hours, with no time for a second attempt in an eight-hour stretch.
      - serious
      - The rebuild runs beside the first release 1.2 pass, with the flow held at 7 threads so that both fit on the machine. Levers are judged at the clock tree stage and at global route (``make groute``), one pass chooses and one signs off, and work lands between runs.
-     - the order of the runs, with the tree judged at the clock tree stage in run C2, and runs G1 and F7 side by side, both still running
+     - runs C2 (the tree judged at the clock tree stage), F7 and G1 side by side, and G1 judged at global route before its detailed route
    * - PWR-06
      - The stated SRAM powers add up to 20.5 mW, and the sign-off's SRAM figure of 21.6 mW also holds about 1.1 mW of leakage and switching that the SRAMs' Liberty copies keep. A goal on the total power with the stated SRAM power unchanged could be read as 36.3 mW or as 37.4 mW. Vt swaps are worth about 0.1 mW at TT.
      - medium
      - The goal is on ``power_mw - macro_power_mw`` (at most 15.8 mW), ``macro_power_mw`` stays within 1% of release 1.1's 21.625 mW, and Vt swaps are not a lever for this figure.
-     - the breakdown of release 1.1 in the record of run F7 (still running), and the goals of the release 1.2 sign-off
+     - the breakdown of release 1.1 in the record of run F7, and the goals of the release 1.2 sign-off (run G1: 14.958 mW, and 21.626 against 21.625 mW)
    * - PWR-07
      - In run F5 the clock-pin slew is 54.3 ps against the 60 ps limit and the port-register skew 32.0 ps against 44.4 ps. Smaller tree buffers and larger clusters spend these margins first. A separate branch for the SRAM clock pins undoes their present connection, and an earlier separate macro tree ran 150 ps ahead of the flops.
      - medium
      - Both limits are held at the clock tree stage, and the SRAM clock pins keep their place on the register tree.
-     - run C2 (slew and arrival at the clock tree stage, estimates), and ``clocks`` at sign-off
+     - run C2 and run G1's clock tree stage (slew and arrival, estimates), and ``clocks`` at sign-off (run G1: 38.6 ps and 37.1 ps)
    * - PWR-08
      - CI checks the placed database for chained flops. Chains stitched after the clock tree leave every flop unchained there, so CI fails.
      - medium
      - The chains are stitched at placement from the clock-gate groups and their places.
-     - ``make check-floorplan`` in CI, and ``make scan-sim`` on the final database
+     - ``make check-floorplan`` in CI, and ``make scan-sim`` on the final database (run G1: 8 chains)
 
-Runs G1 and F7 are still running, and release 1.2 has not been signed off yet. Until their records land, PWR-01, PWR-02, PWR-06 and RV-11 are fixed in the plan and the flow but not yet shown. The sign-off items named for PWR-01, PWR-03, PWR-06, PWR-07 and PWR-08 wait for the first sign-off of release 1.2.
+Runs F7 and G1 have shown each of these. The one item still to run is a single ``make signoff`` of release 1.2 from a clean clone, because G1 was built by more than one make command in its clone.

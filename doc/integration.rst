@@ -329,4 +329,79 @@ Release 1.1 adds the read-only register LINE_COUNT at address 0x05 (Mariner-TRR 
      - 1.57%
      - 1.57%
 
-The arrival figures come from ``make eco-latency``, which writes the clock arrival at every register of both releases on their own parasitics and compares them. The largest changes are at registers of the configuration unit on the same clock net as the new leaf. Timing, power and IR rest on the SRAMs' typical-only views and stated powers and are estimates.
+The arrival figures come from ``make eco-latency`` of release 1.1's commit, which writes the clock arrival at every register of both releases on their own parasitics and compares them. The largest changes are at registers of the configuration unit on the same clock net as the new leaf. Timing, power and IR rest on the SRAMs' typical-only views and stated powers and are estimates.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1 from synthesis that spends less power and area (Mariner-TRR specification, section Release 1.2). Its function and register map are release 1.1's, and so are its outline, ports, pin shapes, pin order, supply pins, macro places, clock, modes and port budgets, which the sign-off's ``frozen`` check holds against release 1.1's final database (run G1). The top level takes it in place of release 1.1 with these new views and figures:
+
+- The hand-off files. The set is the same eleven files, built by ``make views`` into ``build/flow/views/``, and the abstract, timing views, constraints and scan chain description are committed in ``views/1.2/``. The release notes list their SHA-256.
+- The abstract. The block's wires are routed anew, and release 1.2 routes no signal on M6 or M7 over the keep-out, where release 1.1 had 4 nets on M6 and 15 on M7. Every track that release 1.1 leaves free over the box is still free (``make check-keepout-tracks``), and more are free now (table below). The top must check its own wires over the block against the abstract of release 1.2, not against release 1.1's, because the block's M6 and M7 wires elsewhere over the block have moved.
+- The timing views and hand-off constraints. The clock tree is new, with smaller buffers and more levels, so the clock arrival at the registers is later than in release 1.1 and the port budgets count from the new mean arrival.
+- The scan chains. The chains are stitched from the clock-gate groups, so the order of the flops in every chain is new. Synthesis no longer duplicates two flops of the configuration unit's readback, so there are 5,139 scan flops in chains of 643 and 642, with the polarities below. The chain description of release 1.2 must be used with its netlist.
+- Power. The block's own power on the workload run falls from 17.53 to 14.96 mW at TT (an estimate, as all power figures are).
+
+.. list-table:: Scan chains of release 1.2 (run G1)
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - Polarity at ``scan_out``
+   * - 0 to 2
+     - 643
+     - inverted
+   * - 3 to 7
+     - 642
+     - true
+
+.. list-table:: Keep-out crossings, release 1.1 (run F7) and release 1.2 (run G1)
+   :header-rows: 1
+
+   * - Layer
+     - Signal nets, 1.1
+     - Free tracks, 1.1
+     - Signal nets, 1.2
+     - Free tracks, 1.2
+   * - M6
+     - 4
+     - 260 of 313
+     - 0
+     - 265 of 313
+   * - M7
+     - 15
+     - 258 of 313
+     - 0
+     - 273 of 313
+
+In release 1.2 only the supply straps cross the box on M6 and M7 (4 ``VDD`` and 4 ``VSS`` on M6, 2 and 2 on M7), as in release 1.1. The flow holds M6 and M7 over the box with obstructions while it routes and removes them afterwards, so the abstract shows the box open on those layers too.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (F7)
+     - Release 1.2 (G1)
+   * - Setup at SS, ``func``
+     - +6.2 ps
+     - +17.8 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +7.4 ps
+     - +7.0 ps
+   * - Mean clock arrival at the registers
+     - 241.4 ps at SS, 140.6 ps at FF
+     - 284.2 ps at SS, 156.9 ps at FF
+   * - Port-register skew, clock-pin slew at TT
+     - 32.0 ps, 54.3 ps
+     - 37.1 ps, 38.6 ps
+   * - Cells, cell area, utilization
+     - 56,191, 7,264.6 um2, 53.48%
+     - 53,474, 7,026.7 um2, 51.73%
+   * - Power on the workload run at TT, of which the SRAM figure (estimate)
+     - 39.15 mW, 21.63 mW
+     - 36.58 mW, 21.63 mW
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.57%, 1.10%
+     - 1.55%, 2.31%
+
+The block's own VSS drop in release 1.2 is 2.31%, at the tree's root buffer just below the keep-out's south-east corner, against 1.10% in release 1.1, so less of the drop limit is left for the top to share there. Timing, power and IR rest on the SRAMs' typical-only views and stated powers and are estimates.

@@ -623,3 +623,5 @@ Levers taken, each measured before it was chosen:
 - Hold repair with the kit's delay cells and a margin set from the drift measured in run F5 (section Hold margin).
 
 Downsizing was not taken. ``repair_timing -recover_power`` at the clock tree stage saved about 0.05 mW of estimated power and took setup TNS from -168 ps to -8,606 ps (run C2).
+
+The first pass (run G1) met every target of the table above. Its figures are in the README and the run record.

@@ -1,10 +1,79 @@
 Mariner-TRR releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1 from synthesis, which cuts the block's own power and area and halves its hold cells, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets. The top level takes it in place of release 1.1 with new views (integration notes, section Release 1.2). It was built by run G1 at commit 2729b9b and signed off at commit 53c6b37, which adds only the committed views (``make signoff SIGNOFF_FLAGS=--record``). The sign-off ended SIGNOFF PASS with 31 checks and all 15 own checks passing (run G1), and ``signoff run signoff/mariner_trr.toml --release`` on the same build at commit 2980bd3, which adds G1's recorded figures, ended SIGNOFF PASS as a release with 32 checks, 12 of 12 faults caught and 18 of 18 recorded figures equal (run G2). Release 1.2 is commit 2980bd3.
+
+What changes for the top level:
+
+- The abstract. No block signal crosses the keep-out on M6 or M7 any more, and every track that release 1.1 leaves free there is still free. The block's M6 and M7 wires elsewhere are routed anew, so the top must check its wires over the block against the new abstract.
+- The timing views and hand-off constraints, with a new clock tree and a new mean clock arrival.
+- The scan chains: a new order of the flops, 5,139 flops in chains of 643 (0 to 2, inverted) and 642 (3 to 7, true).
+- Power: 14.96 mW of the block's own on the workload at TT, against 17.53 mW (estimate).
+
+The hand-off set of release 1.2 is built by ``make views`` into ``build/flow/views/``. The abstract, timing views, constraints and scan chain description are also committed in ``views/1.2/``, where the sign-off's ``rebuilt`` check holds them equal to the built ones.
+
+.. list-table:: Hand-off set of release 1.2 (run G1, ``make checksums``)
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - File
+     - Content
+     - SHA-256
+   * - ``mariner_trr.gds``
+     - layout (SRAMs as black boxes)
+     - ``50081b02bbe9538d7c35399903263fea8e057bbb84a5566ead7a118581daab65``
+   * - ``mariner_trr.lef``
+     - abstract
+     - ``119bcc7f3dc87310e3d675d4d95753890d9449d7367e3e84a4d4cbff7da0cf97``
+   * - ``mariner_trr.scan``
+     - scan chain description
+     - ``9f6b7448a03a2e0479a6b23cb6b9d7b942bedf46fed8be23dbfb10562cf0b47c``
+   * - ``mariner_trr.spef``
+     - extracted parasitics
+     - ``afed34cc78f5a1d1856a4c11734bfb57a86f3f5208fa5d13c07ccacdb6e3d4ef``
+   * - ``mariner_trr.v``
+     - netlist without fill and taps
+     - ``eb9147c8981873f83a8309e81729e604c9a1529e9c546ab686c7500a2065ba30``
+   * - ``mariner_trr_func.sdc``
+     - constraints, func
+     - ``e4a784bc9581bdaa5793ece901240fb86a366cd4d195f938aa7169000f8773f9``
+   * - ``mariner_trr_func_fast.lib``
+     - timing, func, FF
+     - ``f2e844a333822a7bd93063aa2c222441967e8aea181af70fe210d8d0b36d751f``
+   * - ``mariner_trr_func_slow.lib``
+     - timing, func, SS
+     - ``586acdcb41416282ad03fc35ba67b12ff0d62fa63403e179ea283a9669cc1fff``
+   * - ``mariner_trr_shift.sdc``
+     - constraints, shift
+     - ``c7a55ceb4c007c110f3665c00129ec9a66f8da66038845a5582ce13ed015f100``
+   * - ``mariner_trr_shift_fast.lib``
+     - timing, shift, FF
+     - ``34098caa4ba7c74a67099fc7c7e374fecde43204f20fce28c892d879a3043679``
+   * - ``mariner_trr_shift_slow.lib``
+     - timing, shift, SS
+     - ``27c5ad450d799412f9a8cee1097c463a365d5525743de3e0f7e1195d82980921``
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean clone rebuilds every stage from synthesis and runs the sign-off and the project's own checks, and ``make checksums`` prints the checksums above. G1 was built in two make commands in one clone (``make groute`` and ``make views``, with the clock tree and global route stages run again once the clock slew step was added), so a single ``make signoff`` of the release commit is still to run.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- Every timing, power and IR figure rests on the SRAMs' typical-only views and stated powers, so it is an estimate.
+- The VSS drop is 2.31% against the 2.5% limit (release 1.1: 1.10%), at the tree's root buffer just below the keep-out's south-east corner, and the port-register skew is 37.1 ps against 44.4 ps (release 1.1: 32.0 ps). Both pass, with less room than before.
+- One ``make signoff`` of the release commit from a clean clone has not run. G1 was built in its clone by ``make groute``, by ``make groute`` again for the clock tree and global route after the clock slew commit, and by ``make views``, and signed off by ``make signoff`` there.
+- Top-level wires over the block on M6 and M7 are outside the block's parasitics, and DRC, LVS and antenna are as far as the kit and the sign-off command reach, as at release 1.0.
+- The locked testbench does not catch control mutant 110 and holds no test of the reset of the configuration unit's active copies (verification notes).
+
 Release 1.1
 -----------
 
-Release 1.1 is commit a4ca591. It adds the read-only register LINE_COUNT at address 0x05, which gives the index of the trajectory record that each line takes, so that system software can check that the trajectory source and the block are still paired. Release 1.0 does not have it. Its RTL, model, vectors and testbench are release 1.0's with the patches in ``eco/``, and its layout is release 1.0's finished database with a scripted ECO (``flow/line_count_eco.tcl``), signed off by ``signoff/mariner_trr_eco.toml`` (runs F5 and F6).
+Release 1.1 is commit a4ca591. It adds the read-only register LINE_COUNT at address 0x05, which gives the index of the trajectory record that each line takes, so that system software can check that the trajectory source and the block are still paired. Release 1.0 does not have it. At its commit, its RTL, model, vectors and testbench are release 1.0's with the patches in ``eco/``, and its layout is release 1.0's finished database with a scripted ECO (``flow/line_count_eco.tcl``), signed off by ``signoff/mariner_trr_eco.toml`` (runs F5 and F6). The main line has carried those patches since release 1.2, and the ECO left it. Run F7 rebuilt release 1.1 from commit ac842db by one ``make signoff`` in a clean clone and gave the checksums below again.
 
 What changes for the top level:
 
@@ -13,7 +82,7 @@ What changes for the top level:
 - The timing views and the hand-off constraints are new. The port budgets count from a mean clock arrival of 241.4 ps at SS and 140.6 ps at FF (240.9 and 140.3 ps in release 1.0).
 - Outline, ports, pin shapes and pin order, supply pins and the keep-out are those of release 1.0, held by the sign-off's ``frozen`` check.
 
-The hand-off set of release 1.1 is built by ``make eco-views`` into ``build/eco/flow/views/``. The abstract, timing views, constraints and scan chain description are also committed in ``views/1.1/``.
+The hand-off set of release 1.1 is built by ``make eco-views`` of its commit into ``build/eco/flow/views/``. The abstract, timing views, constraints and scan chain description are also committed in ``views/1.1/``.
 
 .. list-table:: Hand-off set of release 1.1 (run F5, ``make eco-checksums``)
    :header-rows: 1

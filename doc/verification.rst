@@ -159,6 +159,8 @@ The main line's figures come from the sign-off command's ``bench``, ``coverage``
 
 The two survivors and a probe of the new reset terms are listed below. The bench is locked, so none of them can get a better test in this release.
 
+The first sign-off of release 1.2 (run G1, at commit 53c6b37) repeated these three figures and added ``gatesim`` (every run on the synthesized and the final netlist, 24 of 24), ``equiv`` (5,139 of 5,139 registers proved) and ``rtl`` (4,550 of 5,173 registers proved and the rest, 623 compare points, on 64 random runs of 20,000 cycles, as in release 1.1). All 15 of the project's own checks passed there, among them the scan shift simulation through all eight chains of the final netlist (``SCAN SHIFT PASS 8 chains, 899 shift cycles at 10 ns``) and the four-state run, and each damaged run failed for its stated reason.
+
 Known weaknesses
 ----------------
 
@@ -288,4 +290,4 @@ Not run
 - The five slow faults (four-state run, scan shift, final wire) outside a release. The release run covers them.
 - DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
-- Release 1.2's sign-off, its scan shift simulation and its hold, hold-cell and reserved-track checks on a final database. The first release 1.2 pass (run G1) is still running.
+- One ``make signoff`` of release 1.2 from a clean clone. Run G1 built the release in one clone by more than one make command and signed it off there, with the scan shift simulation, the four-state run and the hold, hold-cell and reserved-track checks all passing on its final database.

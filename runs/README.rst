@@ -319,9 +319,69 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +7.4 (FF)
      - 0
      - 0 (sign-off routing and DRC)
+   * - C2
+     - 94d3887
+     - 94d3887 with the tree's arguments varied
+     - clock tree on one placement of the main line, before repair: BUFx6f roots and BUFx4 leaves without dummy loads at 4.19 mW of estimated clock power against 6.38 mW, the same worst slew
+     - 3
+     - 51,632 placed
+     - 49.9% placed
+     - not repaired
+     -
+     -
+     - 0 (placement estimate)
+     - not routed
+   * - F7
+     - ac842db
+     - ac842db
+     - release 1.1 rebuilt by one ``make signoff`` in a clean clone with no lock beside it (``lock`` N/A): releases 1.0 and 1.1 SIGNOFF PASS, 24 own checks pass, 22 checksums equal to the release notes
+     - 3
+     - 56,191
+     - 53.48%
+     - +6.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
+   * - G1a
+     - 704907b
+     - 9c54905
+     - first release 1.2 pass to global route: worst clock-pin slew 60.1 ps (TT estimate) at an ungated flop on an inner tree node, so the tree stage gained the slew step
+     - 3
+     - 53,387
+     - 51.65%
+     - -3.1 (global route)
+     - -7.0
+     - +12.0 (FF)
+     - 0
+     - not routed
+   * - G1
+     - 704907b
+     - 2729b9b (signed off at 53c6b37)
+     - release 1.2 from synthesis in a clean clone: hold cells 920, block's own power 14.96 mW, SIGNOFF PASS (31 checks, ``frozen``, goals and faults among them), 15 own checks pass
+     - 3
+     - 53,474
+     - 51.73%
+     - +17.8
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
+   * - G2
+     - 704907b
+     - 2980bd3 (G1's build)
+     - release run on G1's build, ``signoff run signoff/mariner_trr.toml --release``: SIGNOFF PASS, 32 checks, lock, 12 of 12 faults and 18 of 18 recorded figures equal to G1's
+     - 3
+     - 53,474
+     - 51.73%
+     - +17.8
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (sign-off routing and DRC)
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F3 layout and ``layout_units.png`` its cells coloured by unit, both drawn by ``flow/layout_picture.py`` from the final database and DEF (``make picture``).
 
-From R3 on, timing is from extracted parasitics; the F1 to F6 figures are the sign-off command's (``signoff.csv`` holds F3's for release 1.0 and F5's for release 1.1), the others OpenROAD's. ``layout_1_1.png`` is the routed layout of release 1.1 (F5) with the cells that its ECO added in blue (``make eco-picture``).
+From R3 on, timing is from extracted parasitics; the F1 to F6 figures are the sign-off command's (``signoff.csv`` holds F3's for release 1.0 and F5's for release 1.1), the others OpenROAD's. ``layout_1_1.png`` is the routed layout of release 1.1 (F5) with the cells that its ECO added in blue (``make eco-picture`` at its commit), and ``layout_1_2.png`` the routed layout of release 1.2 (G1, ``make picture``). From F7 on, ``signoff.csv`` holds the main line's figures, G1's for release 1.2.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``, ``f4_release.rst``, ``e4_eco.rst`` (E4, E5 and the ECO stage of F5a and F5), ``f5_signoff.rst`` (F5a, F5 and F6).
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``, ``f4_release.rst``, ``e4_eco.rst`` (E4, E5 and the ECO stage of F5a and F5), ``f5_signoff.rst`` (F5a, F5 and F6), ``c2_clock_tree.rst``, ``f7_rebuild.rst``, ``g1_release_1_2.rst`` (G1a, G1 and G2).
