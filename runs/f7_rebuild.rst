@@ -111,4 +111,4 @@ Tracks over the keep-out (``scripts/keepout_tracks.tcl``): 260 of the 313 M6 tra
 References for release 1.2
 --------------------------
 
-``make release-1-1-references RELEASE_1_1_FLOW=<F7's build/eco/flow> RELEASE_1_1_RUN=F7`` wrote the hold-cell count (3,256), the list of free tracks and the die, rows, macros and pins into ``signoff/release_1_1/``. They equal the files written earlier from F5's database in every line but the name of the run in their first line.
+``make release-1-1-references RELEASE_1_1_FLOW=<F7's build/eco/flow> RELEASE_1_1_RUN=F7`` wrote the hold-cell count (3,256), the list of free tracks and the die, rows, macros and pins into ``signoff/release_1_1/``. They equal the files written earlier from F5's database in every line but the name of the run in their first line. The die, rows and pins alone do not make a start that the sign-off's ``[frozen]`` table takes: tried on release 1.1's build, it stopped with ``holds no cell in mariner_trr``. With the eight macros in COMPONENTS it passed, and so did a file with one macro, the smallest it took. The committed file keeps all eight, so that ``placement`` in the table also holds the macros where release 1.1 has them. Without the rows it failed ``outline``, because the core box is taken from them.
