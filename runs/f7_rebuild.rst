@@ -1,7 +1,7 @@
 F7: release 1.1 rebuilt by one command
 =======================================
 
-Release 1.1 was signed off in run F5, which was built in three make commands at three commits (RV-11). F7 is ``make signoff`` run once, in a clean clone of commit ac842db (the newest release 1.1 commit, whose sources equal a4ca591's), with ``build/`` a link to a cache folder and the flow at its pinned 8 threads. The clone was made where no ``../shared`` sits beside it, because the project's lock now holds release 1.1's vectors in ``tests/cases/`` and a clone of an older commit would fail it (PWR-02). ``lock`` therefore compared nothing::
+Release 1.1 was signed off in run F5, which was built in three make commands at three commits (RV-11). F7 is ``make signoff`` run once, in a clean clone of commit ac842db (the newest release 1.1 commit, whose sources equal a4ca591's), with ``build/`` a link to a cache folder and the flow at its pinned 8 threads. The clone was made where no lock folder sits beside it, because the project's lock now holds release 1.1's vectors in ``tests/cases/`` and a clone of an older commit would fail it (PWR-02). ``lock`` therefore compared nothing::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
 
