@@ -275,53 +275,69 @@ ci: vectors macro-libs xcheck bench place check-floorplan check-floorplan-damage
 xcheck:
 	scripts/xcheck.sh rtl build/xcheck
 
-# Through every chain of the finished block, whose hold buffers and repairs lie on the chains.
+# Through every chain of the finished block, whose hold buffers and repairs lie on the chains, then a scan
+# unload after a functional reset against the configuration registers' reset values.
 scan-sim: | $(FINISH_STAMP)
-	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt build/scan-sim
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt build/scan-sim tests/cases/scan_reset_values.txt
 
 own-checks-damaged: xcheck-damaged scan-sim-damaged
 
 # The four-state run must fail on a copy of the RTL without the zero-forcing of
-# unwritten line buffers, and on one whose output slice has lost its reset.
+# unwritten line buffers, on one whose output slice has lost its reset, and on one
+# whose line count has lost its reset (the sign-off fault's patch), where the first
+# LINE_COUNT readback must be the unknown beat.
 XCHECK_DAMAGE_DIR := build/xcheck/damaged
 xcheck-damaged:
-	@for damage in mask reset; do \
+	@for damage in mask reset line_count; do \
 	    dir=$(XCHECK_DAMAGE_DIR)/$$damage; \
 	    rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	    reason='^after edge'; \
 	    case $$damage in \
 	        mask) sed -i "s/held <= written\[buffer\] ? read_data\[buffer\] : 48'd0;/held <= read_data[buffer];/" $$dir/rtl/trr_line_buffer.sv ;; \
 	        reset) sed -i "s/reset_ctrl ? '0 : //" $$dir/rtl/trr_ref_egress.sv ;; \
+	        line_count) patch -s -p1 -d $$dir < tests/cases/faults/xcheck_line_count.patch || exit 1; \
+	            reason='^after edge .* m_ref_tdata 85xxxxxx$$' ;; \
 	    esac; \
 	    if diff -rq rtl $$dir/rtl > /dev/null; then echo "xcheck damage $$damage: the edit matched nothing"; exit 1; fi; \
 	    scripts/xcheck.sh $$dir/rtl $$dir > $$dir/check.log 2>&1; \
 	    status=$$?; \
 	    grep -E '^(after edge|XCHECK FAIL)' $$dir/check.log | head -3; \
 	    if [ $$status -eq 0 ]; then echo "xcheck damage $$damage: the check passed damaged RTL"; exit 1; fi; \
-	    grep -q '^after edge' $$dir/check.log || { echo "xcheck damage $$damage: the check failed for another reason"; exit 1; }; \
+	    grep -q "$$reason" $$dir/check.log || { echo "xcheck damage $$damage: the check failed for another reason"; exit 1; }; \
 	    echo "xcheck damage $$damage: caught"; \
 	done
 
-# The shift simulation must fail on a netlist with two scan inputs swapped, and
-# on a chain description with the wrong polarity for chain 0.
+# The shift simulation must fail on a netlist with two scan inputs swapped, and on a chain description
+# with the wrong polarity for chain 0. The reset unload must fail on a netlist whose active configuration
+# copies have lost the reset term of their gate enable, on those 48 flops alone.
 SCAN_DAMAGE_DIR := build/scan-sim/damaged
+ACTIVE_COPIES := u_config\.(cfg_line_pitch|cfg_along_clamp|cfg_cross_clamp|active_status)\\\[
 scan-sim-damaged: | $(PLACE_STAMP)
 	@mkdir -p $(SCAN_DAMAGE_DIR)
-	ODB_FILE=$(FLOW_DIR)/3_place.odb CHAINS_FILE=$(FLOW_DIR)/scan_chains.txt OUT_FILE=$(SCAN_DAMAGE_DIR)/swapped.odb \
-	    $(OPENROAD) -threads 1 scripts/scan_shift_damage.tcl > $(SCAN_DAMAGE_DIR)/swapped.log 2>&1 \
-	    || { tail -5 $(SCAN_DAMAGE_DIR)/swapped.log; exit 1; }
+	@for damage in swap gate; do \
+	    DAMAGE=$$damage ODB_FILE=$(FLOW_DIR)/3_place.odb CHAINS_FILE=$(FLOW_DIR)/scan_chains.txt OUT_FILE=$(SCAN_DAMAGE_DIR)/$$damage.odb \
+	        $(OPENROAD) -threads 1 scripts/scan_shift_damage.tcl > $(SCAN_DAMAGE_DIR)/$$damage.log 2>&1 \
+	        || { tail -5 $(SCAN_DAMAGE_DIR)/$$damage.log; exit 1; }; \
+	done
 	cp $(FLOW_DIR)/scan_chains.txt $(SCAN_DAMAGE_DIR)/polarity_chains.txt
 	scripts/damage_file.sh polarity $(SCAN_DAMAGE_DIR)/polarity_chains.txt
-	@for damage in swap polarity; do \
+	@for damage in swap polarity gate; do \
+	    check=$(SCAN_DAMAGE_DIR)/$$damage.check; \
 	    case $$damage in \
-	        swap) inputs="$(SCAN_DAMAGE_DIR)/swapped.odb $(FLOW_DIR)/scan_chains.txt"; chain=3 ;; \
-	        polarity) inputs="$(FLOW_DIR)/3_place.odb $(SCAN_DAMAGE_DIR)/polarity_chains.txt"; chain=0 ;; \
+	        swap) inputs="$(SCAN_DAMAGE_DIR)/swap.odb $(FLOW_DIR)/scan_chains.txt"; shown="chain 3:|SCAN SHIFT FAIL" ;; \
+	        polarity) inputs="$(FLOW_DIR)/3_place.odb $(SCAN_DAMAGE_DIR)/polarity_chains.txt"; shown="chain 0:|SCAN SHIFT FAIL" ;; \
+	        gate) inputs="$(SCAN_DAMAGE_DIR)/gate.odb $(FLOW_DIR)/scan_chains.txt"; shown="reset unload|SCAN SHIFT FAIL|SCAN RESET FAIL [0-9]" ;; \
 	    esac; \
-	    scripts/scan_shift.sh $$inputs $(SCAN_DAMAGE_DIR)/$$damage > $(SCAN_DAMAGE_DIR)/$$damage.check 2>&1; \
+	    scripts/scan_shift.sh $$inputs $(SCAN_DAMAGE_DIR)/$$damage tests/cases/scan_reset_values.txt > $$check 2>&1; \
 	    status=$$?; \
-	    grep -E "^(chain $$chain:|SCAN SHIFT FAIL)" $(SCAN_DAMAGE_DIR)/$$damage.check; \
-	    if [ $$status -eq 0 ]; then echo "scan damage $$damage: the check passed a damaged chain"; exit 1; fi; \
-	    grep -qx 'SCAN SHIFT FAIL 1 of 8 chains' $(SCAN_DAMAGE_DIR)/$$damage.check \
-	        || { echo "scan damage $$damage: the check failed for another reason"; exit 1; }; \
+	    grep -E "^($$shown)" $$check; \
+	    if [ $$status -eq 0 ]; then echo "scan damage $$damage: the check passed a damaged netlist"; exit 1; fi; \
+	    case $$damage in \
+	        swap|polarity) grep -qx 'SCAN SHIFT FAIL 1 of 8 chains' $$check ;; \
+	        gate) ! grep -q '^SCAN SHIFT FAIL' $$check && grep -qxE 'SCAN RESET FAIL 48 of [0-9]+ flops' $$check \
+	            && [ $$(grep -c '^SCAN RESET FAIL u_' $$check) -eq 48 ] \
+	            && [ $$(grep -cE '^SCAN RESET FAIL $(ACTIVE_COPIES).*: after reset' $$check) -eq 48 ] ;; \
+	    esac || { echo "scan damage $$damage: the check failed for another reason"; exit 1; }; \
 	    echo "scan damage $$damage: caught"; \
 	done
 

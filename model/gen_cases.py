@@ -367,6 +367,50 @@ def case_reset(zones):
     return segments
 
 
+def readback_gaps(zones):
+    """Reads of every readable register, LINE_COUNT first, at most four a gap."""
+    reads = [rd(LINE_COUNT), rd(STATUS), rd(LINE_PITCH), rd(ALONG_CLAMP), rd(CROSS_CLAMP), rd(CONTROL)]
+    reads += [rd(ZONE_OFFSET + z) for z in range(zones)]
+    return [packet(reads[index:index + model.READBACK_LIMIT])
+            for index in range(0, len(reads), model.READBACK_LIMIT)]
+
+
+def case_readback(zones):
+    rng = random.Random(707)
+    centres = zone_centres(zones)
+
+    # Segment 0 from power-up reads the reset values, then writes every writable
+    # register and sets BAD_ADDRESS and READBACK_OVERFLOW. The four-state testbench
+    # cuts its last line by a reset after beat 100, so it has no closing copies.
+    first = readback_gaps(zones)
+    changes = [wr(LINE_PITCH, 0x0F0), wr(ALONG_CLAMP, 500), wr(CROSS_CLAMP, 400)]
+    changes += [wr(ZONE_OFFSET + z, centres[z]) for z in range(zones)]
+    changes += [wr(0x06, 0x000001), rd(LINE_PITCH), rd(ALONG_CLAMP), rd(ZONE_OFFSET + zones - 1), rd(LINE_COUNT)]
+    gaps = first + [packet(changes), packet([rd(STATUS)] * 5),
+                    packet([rd(STATUS), rd(CROSS_CLAMP), rd(LINE_COUNT)]), packet([rd(LINE_COUNT)])]
+    path = Trajectory(rng, along=rng.randrange(1 << 24), cross=rng.randrange(1 << 24), pitch=0x0F0,
+                      yaw=200, yaw_step=20, yaw_limit=100)
+    ref = []
+    for gap in gaps:
+        ref += gap
+        ref += line(random_pixels(rng), rng)
+    segments = [(ref, path.take(len(gaps)))]
+
+    # Segment 1 after the reset in mid-line reads the reset values again.
+    gaps = readback_gaps(zones) + [packet([rd(LINE_COUNT), rd(STATUS)])]
+    path = Trajectory(rng, along=rng.randrange(1 << 24), cross=rng.randrange(1 << 24),
+                      yaw=-150, yaw_step=20, yaw_limit=100)
+    ref = []
+    for gap in gaps:
+        ref += gap
+        last = line(random_pixels(rng), rng)
+        ref += last
+    records = path.take(len(gaps))
+    closing(ref, records, last, path)
+    segments.append((ref, records))
+    return segments
+
+
 CASES = [
     ("workload", case_workload),
     ("config", case_config),
@@ -374,6 +418,7 @@ CASES = [
     ("history", case_history),
     ("swaths", case_swaths),
     ("reset", case_reset),
+    ("readback", case_readback),
 ]
 
 

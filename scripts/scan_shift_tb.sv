@@ -5,10 +5,14 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int EXTRA_CYCLES = 256;        // pattern bits seen at scan_out in every chain
   localparam int MAX_CYCLES = 4096;
+  localparam int RESET_CYCLES = 8;          // rst_n sampled low at edges 0 to 7, control registers reset from edge 3
 
   // DUT PORTS
   logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        scan_en = 1'b1;
   logic [7:0]  scan_in = '0;
+  logic        m_ref_tready = 1'b0;
   wire  [7:0]  scan_out;
   wire         s_ref_tready;
   wire         m_ref_tvalid;
@@ -19,8 +23,8 @@ module scan_shift_tb;
 
   mariner_trr dut (
     .clk          (clk),
-    .rst_n        (1'b1),
-    .scan_en      (1'b1),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
     .s_ref_tvalid (1'b0),
@@ -29,7 +33,7 @@ module scan_shift_tb;
     .s_ref_tuser  (1'b0),
     .s_ref_tdata  (32'd0),
     .m_ref_tvalid (m_ref_tvalid),
-    .m_ref_tready (1'b0),
+    .m_ref_tready (m_ref_tready),
     .m_ref_tlast  (m_ref_tlast),
     .m_ref_tuser  (m_ref_tuser),
     .m_ref_tdata  (m_ref_tdata),
@@ -46,6 +50,8 @@ module scan_shift_tb;
   int chain_length [CHAINS];
   bit chain_inverted [CHAINS];
   int cycles;
+  int shift_failures;
+  int reset_failures;
 
   initial begin
     string file_name;
@@ -83,6 +89,50 @@ module scan_shift_tb;
     end
   end
 
+  // RESET VALUES
+  // One line per flop of the table: chain, position from scan_in (0 is the
+  // first flop), reset value and name. Other positions hold -1.
+  int    reset_value [CHAINS][MAX_CYCLES];
+  string reset_name [CHAINS][MAX_CYCLES];
+  int    reset_flops;
+
+  initial begin
+    string file_name;
+    string name;
+    int    handle;
+    int    chain;
+    int    position;
+    int    value;
+
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < MAX_CYCLES; position++)
+        reset_value[chain][position] = -1;
+    if (!$value$plusargs("reset_values=%s", file_name)) begin
+      $display("SCAN RESET FAIL no +reset_values file");
+      $finish;
+    end
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      $display("SCAN RESET FAIL cannot read %s", file_name);
+      $finish;
+    end
+    reset_flops = 0;
+    while ($fscanf(handle, "%d %d %d %s", chain, position, value, name) == 4) begin
+      if (chain < 0 || chain >= CHAINS || position < 0 || position >= MAX_CYCLES || value < 0 || value > 1) begin
+        $display("SCAN RESET FAIL bad reset value line %0d %0d %0d %s", chain, position, value, name);
+        $finish;
+      end
+      reset_value[chain][position] = value;
+      reset_name[chain][position] = name;
+      reset_flops++;
+    end
+    $fclose(handle);
+    if (reset_flops == 0) begin
+      $display("SCAN RESET FAIL no flops in %s", file_name);
+      $finish;
+    end
+  end
+
   // PATTERN
   // Each chain gets its own 16-bit LFSR sequence, so a chain that is one flop
   // short or long, or whose output belongs to another chain, cannot match.
@@ -115,6 +165,10 @@ module scan_shift_tb;
       @(negedge clk);
     end
     check();
+    reset_unload();
+    if (shift_failures == 0 && reset_failures == 0)
+      $display("SCAN SHIFT PASS %0d chains, %0d shift cycles at 10 ns, %0d flops at their reset value after a functional reset",
+               CHAINS, cycles, reset_flops);
     $finish;
   end
 
@@ -162,10 +216,126 @@ module scan_shift_tb;
       if (errors != 0)
         failures++;
     end
-    if (failures == 0)
-      $display("SCAN SHIFT PASS %0d chains, %0d shift cycles at 10 ns", CHAINS, cycles);
-    else
+    shift_failures = failures;
+    if (failures != 0)
       $display("SCAN SHIFT FAIL %0d of %0d chains", failures, CHAINS);
+  endtask
+
+  // RESET UNLOAD
+  // The flop at position p of a chain of length L takes scan_in inverted p
+  // times and reaches scan_out inverted L - p times, because every SDFH stage
+  // inverts through QN. A chain described with the other polarity has an
+  // inversion on a link, so its flops' polarity is unknown and it fails.
+  logic loaded [CHAINS][MAX_CYCLES];
+  logic unloaded [CHAINS][MAX_CYCLES];
+
+  function automatic int mismatches(bit after_reset);
+    int   wrong = 0;
+    int   length;
+    int   position;
+    logic observed;
+    logic state;
+    bit   expected;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      length = chain_length[chain];
+      for (int cycle = 0; cycle < length; cycle++) begin
+        position = length - 1 - cycle;
+        if (reset_value[chain][position] < 0)
+          continue;
+        observed = after_reset ? unloaded[chain][cycle] : loaded[chain][cycle];
+        state = observed ^ ((length - position) % 2 == 1);
+        expected = after_reset ? reset_value[chain][position][0] : !reset_value[chain][position][0];
+        if (state !== expected) begin
+          if (after_reset)
+            $display("SCAN RESET FAIL %s chain %0d position %0d: after reset %b, expected %b",
+                     reset_name[chain][position], chain, position, state, expected);
+          else
+            $display("SCAN RESET FAIL %s chain %0d position %0d: loaded %b, expected %b",
+                     reset_name[chain][position], chain, position, state, expected);
+          wrong++;
+        end
+      end
+    end
+    return wrong;
+  endfunction
+
+  task automatic reset_unload();
+    int  length;
+    int  position;
+    int  load_cycles;
+    int  wrong;
+    bit  want;
+
+    reset_failures = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      length = chain_length[chain];
+      if (chain_inverted[chain] != length[0]) begin
+        $display("SCAN RESET FAIL chain %0d is described %s, but its %0d stages give %s",
+                 chain, polarity_name(chain_inverted[chain]), length, polarity_name(length[0]));
+        reset_failures++;
+      end
+    end
+
+    load_cycles = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      load_cycles = (chain_length[chain] > load_cycles) ? chain_length[chain] : load_cycles;
+
+    // load every table flop with the complement of its reset value and other
+    // flops with 0, then shift the same bits again to see that the table flops
+    // hold them, since the reset would hide a load that missed
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int cycle = 0; cycle < load_cycles; cycle++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          position = load_cycles - 1 - cycle;
+          want = 1'b0;
+          if (position < chain_length[chain] && reset_value[chain][position] >= 0)
+            want = !reset_value[chain][position][0];
+          scan_in[chain] = want ^ position[0];
+        end
+        #4;
+        if (pass == 1)
+          for (int chain = 0; chain < CHAINS; chain++)
+            loaded[chain][cycle] = scan_out[chain];
+        @(posedge clk);
+        @(negedge clk);
+      end
+    end
+    wrong = mismatches(1'b0);
+    $display("reset unload: %0d flops of the table loaded with the complement of their reset value, %0d wrong",
+             reset_flops, wrong);
+    if (wrong != 0)
+      $display("SCAN RESET FAIL %0d of %0d flops not loaded", wrong, reset_flops);
+    reset_failures += wrong;
+
+    // functional reset with every other input idle
+    scan_en = 1'b0;
+    scan_in = '0;
+    m_ref_tready = 1'b1;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) begin
+      @(posedge clk);
+      @(negedge clk);
+    end
+
+    // unload, sampling scan_out before each edge
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < load_cycles; cycle++) begin
+      #4;
+      for (int chain = 0; chain < CHAINS; chain++)
+        unloaded[chain][cycle] = scan_out[chain];
+      @(posedge clk);
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    m_ref_tready = 1'b0;
+
+    wrong = mismatches(1'b1);
+    $display("reset unload: %0d flops of the table checked after %0d cycles with rst_n low, %0d wrong",
+             reset_flops, RESET_CYCLES, wrong);
+    if (wrong != 0)
+      $display("SCAN RESET FAIL %0d of %0d flops", wrong, reset_flops);
+    reset_failures += wrong;
   endtask
 
 endmodule

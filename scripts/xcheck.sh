@@ -31,8 +31,19 @@ iverilog -g2012 -gsupported-assertions -o "$build_dir/xcheck.vvp" -s mariner_trr
     "$build_dir/icg_stand_in.v" tb/mariner_trr_xcheck_tb.sv > "$build_dir/compile.log" 2>&1 \
     || { cat "$build_dir/compile.log"; echo "XCHECK FAIL Icarus could not compile the RTL"; exit 1; }
 
-timeout 600 vvp -n "$build_dir/xcheck.vvp" +lines="$lines" > "$build_dir/run.log" 2>&1 \
-    || { tail -20 "$build_dir/run.log"; echo "XCHECK FAIL simulation stopped"; exit 1; }
-grep -E '^(xcheck:|after edge|output beat)' "$build_dir/run.log" || true
-grep -qx 'XCHECK PASS' "$build_dir/run.log" || { echo "XCHECK FAIL"; exit 1; }
+# The workload's first lines as the renderer sends them, then the readback case, which
+# reads every register after power-up and after a reset in mid-line.
+status=0
+for part in workload readback; do
+    case $part in
+        workload) plusargs=(+case=tests/cases/workload +lines="$lines") ;;
+        readback) plusargs=(+case=tests/cases/readback) ;;
+    esac
+    log=$build_dir/run_$part.log
+    timeout 600 vvp -n "$build_dir/xcheck.vvp" "${plusargs[@]}" > "$log" 2>&1 \
+        || { tail -20 "$log"; echo "XCHECK FAIL simulation of $part stopped"; exit 1; }
+    grep -E '^(xcheck:|after edge|output beat|XCHECK FAIL)' "$log" || true
+    grep -qx 'XCHECK PASS' "$log" || status=1
+done
+[ $status -eq 0 ] || { echo "XCHECK FAIL"; exit 1; }
 echo "XCHECK PASS"

@@ -139,6 +139,14 @@ command = "make xcheck"
 says = "after edge"
 release = true
 
+# The count starts unknown and only increments, so the first LINE_COUNT readback is unknown.
+[[fault]]
+name = "xcheck_line_count_without_reset"
+patch = "tests/cases/faults/xcheck_line_count.patch"
+command = "make xcheck"
+says = "m_ref_tdata 85xxxxxx"
+release = true
+
 [[fault]]
 name = "scan_inputs_swapped"
 build = "ODB_FILE=build/flow/6_final.odb CHAINS_FILE=build/flow/scan_chains.txt OUT_FILE=build/flow/6_final.odb openroad -exit -no_init -threads 1 scripts/scan_shift_damage.tcl"
