@@ -126,7 +126,7 @@ Each row is a failing case found in the plan before design work, in ordinary ope
 Review of the signed-off block
 ------------------------------
 
-A second review read the block of run F2 as a top-level team reads a hand-off. Its findings did not change the RTL's function, so the RTL stayed frozen and the fixes went into the constraints, the flow and the hand-off views, with one rebuild (run F3). RV-10 concerns the documents alone. RV-11 was found later, in the way release 1.1 was signed off.
+A second review read the block of run F2 as a top-level team reads a hand-off. Its findings did not change the RTL's function, so the RTL stayed frozen and the fixes went into the constraints, the flow and the hand-off views, with one rebuild (run F3). RV-10 concerns the documents alone. RV-11 was found later, in the way release 1.1 was signed off. RV-12 and RV-15 came from reading release 1.2 after its sign-off, in the way it was built and in the gaps that its verification notes list.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,16 @@ A second review read the block of run F2 as a top-level team reads a hand-off. I
      - medium
      - ``make signoff`` as one command in a clean clone of commit ac842db, the last commit of release 1.1, with no lock beside the clone, so that ``lock`` reads N/A (PWR-02).
      - run F7: one ``make signoff`` of ac842db, both releases SIGNOFF PASS, 22 checksums equal to the release notes
+   * - RV-12
+     - Release 1.2 (commit 2980bd3) was built in its clone by ``make groute``, by ``make groute`` again after the clock slew commit 2729b9b and by ``make views``, and signed off by a fourth command (run G1). No ``make signoff`` of the release commit from a clean clone had run, which is what RV-11 found for release 1.1.
+     - medium
+     - ``make signoff`` as one command in a clean clone of commit 2980bd3, with the lock beside it, compared with the README, the release notes and ``runs/signoff.csv``. Its build is kept as the reference database of the next implementation.
+     - run G3: one ``make signoff`` of 2980bd3, SIGNOFF PASS with 32 checks, 18 of 18 recorded figures and 11 of 11 checksums equal, 15 own checks pass
+   * - RV-15
+     - Three gaps of the bench. Control mutant 110 (``u_kernel_regs.u_along_gate.enable`` inverted) passes all twelve runs. The four-state run reads no register back, so a LINE_COUNT without reset passes it. No test holds the reset term in the enable of the active copies' clock gate.
+     - medium
+     - Mutant 110 changes no output in any cycle, by the reasoning in the verification notes (section Bench after release 1.2), so no test at the ports can catch it, and mutant 109, a new survivor of the same kind, is shown the same way. The four-state run reads every register back after power-up and after a reset in mid-line, with a damaged copy and a release fault for the line count without reset. The scan shift simulation unloads the configuration registers after a functional reset and compares them with their reset values, with a damaged netlist whose active copies' gate has lost its reset term.
+     - ``make xcheck`` and ``make xcheck-damaged``, the fault ``xcheck_line_count_without_reset``, ``make scan-sim`` and ``make scan-sim-damaged`` (run G3's databases), and run G4
 
 Release 1.1
 -----------
@@ -288,4 +298,4 @@ Release 1.2 keeps the function but changes the implementation, the flow and the 
      - The chains are stitched at placement from the clock-gate groups and their places.
      - ``make check-floorplan`` in CI, and ``make scan-sim`` on the final database (run G1: 8 chains)
 
-Runs F7 and G1 have shown each of these. The one item still to run is a single ``make signoff`` of release 1.2 from a clean clone, because G1 was built by more than one make command in its clone.
+Runs F7 and G1 have shown each of these, and run G3 repeated G1's figures by a single ``make signoff`` of release 1.2 from a clean clone (RV-12).

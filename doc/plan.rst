@@ -260,6 +260,8 @@ Reset of the block
 
 This is the contract with the neighbours. After a reset of the block alone, the renderer must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values, and the trajectory source restarts with the record of the first line after that packet. Neither stream carries a line number, so the block cannot check this. System software can check it by comparing LINE_COUNT with the trajectory source's own count of records.
 
+The reset values of the active configuration copies reach no port, because every use of them follows a line start that reloads them from the shadow copies, and every readback is answered after that line start. Only a scan unload after the reset shows them.
+
 Implementation
 --------------
 

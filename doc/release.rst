@@ -59,16 +59,17 @@ The hand-off set of release 1.2 is built by ``make views`` into ``build/flow/vie
 Rebuilding release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` in a clean clone rebuilds every stage from synthesis and runs the sign-off and the project's own checks, and ``make checksums`` prints the checksums above. G1 was built in two make commands in one clone (``make groute`` and ``make views``, with the clock tree and global route stages run again once the clock slew step was added), so a single ``make signoff`` of the release commit is still to run.
+``make signoff`` in a clean clone rebuilds every stage from synthesis and runs the sign-off and the project's own checks, and ``make checksums`` prints the checksums above. G1 was built in two make commands in one clone (``make groute`` and ``make views``, with the clock tree and global route stages run again once the clock slew step was added). Run G3 then ran ``make signoff`` once in a clean clone of commit 2980bd3 beside the project's lock. It ended SIGNOFF PASS with 32 checks and all 15 own checks passing, ``record`` found all 18 recorded figures equal, and ``make checksums`` gave the eleven checksums above exactly.
+
+Release 1.2's design and views are unchanged after it. Commit 09969b6 carries the improved bench: the four-state run reads every register back after power-up and after a reset in mid-line, the scan shift simulation unloads the configuration registers after a functional reset, and the sign-off configuration has one more release fault, the line count without reset. Run G4 ran the bench, the gate-level runs, coverage and mutants of that commit on G3's netlists, and all passed (verification notes, section Bench after release 1.2).
 
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
 - Every timing, power and IR figure rests on the SRAMs' typical-only views and stated powers, so it is an estimate.
 - The VSS drop is 2.31% against the 2.5% limit (release 1.1: 1.10%), at the tree's root buffer just below the keep-out's south-east corner, and the port-register skew is 37.1 ps against 44.4 ps (release 1.1: 32.0 ps). Both pass, with less room than before.
-- One ``make signoff`` of the release commit from a clean clone has not run. G1 was built in its clone by ``make groute``, by ``make groute`` again for the clock tree and global route after the clock slew commit, and by ``make views``, and signed off by ``make signoff`` there.
 - Top-level wires over the block on M6 and M7 are outside the block's parasitics, and DRC, LVS and antenna are as far as the kit and the sign-off command reach, as at release 1.0.
-- The locked testbench does not catch control mutant 110 and holds no test of the reset of the configuration unit's active copies (verification notes).
+- Control mutant 110, and in some runs of the command control mutant 109, survive. Both change no output, by reasoning and not by proof (verification notes). The reset of the configuration unit's active copies reaches no port and is held only by the scan unload after reset, from commit 09969b6 on.
 
 Release 1.1
 -----------

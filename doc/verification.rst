@@ -3,7 +3,7 @@ Mariner-TRR verification
 
 The block is checked against the reference model at stream level. The model in ``model/trr_model.py`` was written from the specification before the RTL, and ``model/gen_cases.py`` turns it into the vector files in ``tests/cases/``. The top-level testbench in ``tb/mariner_trr_tb.sv`` is written from the specification. It drives the three streams with the timing of each run, and compares every output beat with the model's, in order.
 
-The main line has release 1.1's function, so the model and the vectors include LINE_COUNT, and the bench runs on ``rtl/`` and ``tests/cases/`` directly. The testbench and the vectors are locked, and the lock carries ``tb/pending``, the project's list of open items. The RTL is not locked.
+The main line has release 1.1's function, so the model and the vectors include LINE_COUNT, and the bench runs on ``rtl/`` and ``tests/cases/`` directly. The specification's limits are locked. The testbench and the vectors were locked up to release 1.2 and are open again for the bench work after it (section Bench after release 1.2), so open items now go into ``signoff/pending``.
 
 Vector cases
 ------------
@@ -34,6 +34,9 @@ Each case has three files: the reference input beats, the records and the expect
    * - ``reset``
      - 4
      - four short swaths, each opened by a configuration packet, for resets in mid-traffic
+   * - ``readback``
+     - 2
+     - every readable register read back in the first three gaps after power-up and again after a reset in mid-line, LINE_COUNT first, then writes of every writable register, a write to an unknown address and five readbacks in one gap. Only the four-state run sends it
 
 LINE_COUNT readbacks
 ~~~~~~~~~~~~~~~~~~~~
@@ -164,10 +167,11 @@ The first sign-off of release 1.2 (run G1, at commit 53c6b37) repeated these thr
 Known weaknesses
 ----------------
 
-- Mutant 110 in control logic, ``u_kernel_regs.u_along_gate.enable`` inverted (``rtl/trr_kernel_regs.sv``, line 140), passes all twelve runs. Commit 704907b did not touch that file, but it changed the RTL from which the command draws its mutants, and no earlier sample held this one. It has not been shown equivalent, so it is a gap of the locked bench.
+- Mutant 110 in control logic, ``u_kernel_regs.u_along_gate.enable`` inverted (``rtl/trr_kernel_regs.sv``, line 140), passes all twelve runs. It is equivalent by reasoning, not by proof (section Bench after release 1.2), so no test at a port can catch it.
+- Mutant 109 in control logic, ``~write_enable`` stuck at 1 in ``u_traj_buffer.u_sram.read_done`` (``rtl/trr_sram_traj.sv``, line 36), passes all twelve runs. The command sets it aside in some runs and leaves it a survivor in others. It is equivalent by reasoning, not by proof (section Bench after release 1.2).
 - Bit 7 of the line buffer's beat index, inverted (``u_line_buffer.beat[7]``, ``rtl/trr_line_buffer.sv``, line 40), survives as in releases 1.0 and 1.1. It is equivalent by reasoning (section Release 1.0).
-- The reset term in the enable of the active copies' clock gate. We ran a copy of the RTL without it, and neither the bench nor the four-state run failed. The active copies' reset value never reaches a port, because every use of them follows a line start that reloads them. The RTL keeps the term so that the state after reset is unchanged, but no test holds it.
-- The line count's reset in four-state simulation. The four-state run sends the workload case, which reads no register back, and in release 1.1 a copy whose ``line_count`` had lost its reset passed it. Run by hand on the ``reset`` case, the four-state testbench showed the unknown count in the first readback (``85xxxxxx``), but that testbench counts pixel beats only, so it failed the undamaged RTL there too, on the four readback beats.
+- The reset term in the enable of the active copies' clock gate reaches no port, because every use of the active copies follows a line start that reloads them (specification, section Reset of the block). The scan unload after a functional reset holds it (section Four-state and scan shift simulations), but only on netlists, so the bench's mutants of that term cannot be caught on the RTL.
+- The four-state run cuts its second segment by one reset of three cycles at one place in a line. Requests still pending at a reset, output stalls during readback and writes in the first packet after a reset are left to the bench's ``reset`` and ``config`` runs, which start from known values.
 - The wrap of the count at 2^24 in the RTL, which needs 16.7 million lines. The model's wrap is a unit test.
 
 The project's own checks
@@ -188,9 +192,9 @@ The project's own checks
 Four-state and scan shift simulations
 -------------------------------------
 
-``make xcheck`` runs ``tb/mariner_trr_xcheck_tb.sv`` in Icarus with every register starting unknown and a behavioural stand-in for the kit's clock gate written under ``build/``. After a four-cycle reset it sends the workload case's configuration, first ten lines and records, and checks that no control output is unknown from edge r + 3 on and that ``m_ref_tdata`` has no unknown bit while ``m_ref_tvalid`` is high (DR-15). All 1,792 beats of the seven output lines matched the model in releases 1.0 and 1.1, and the reset edges agree with the specification's table. ``make xcheck-damaged`` shows it failing on a copy without the zero-forcing of unwritten line buffers (768 beats of lines 0 to 2 carry unknown data) and on a copy whose output slice has lost its reset.
+``make xcheck`` runs ``tb/mariner_trr_xcheck_tb.sv`` in Icarus with every register starting unknown and a behavioural stand-in for the kit's clock gate written under ``build/``. It checks that no control output is unknown from edge r + 3 on and that ``m_ref_tdata`` has no unknown bit while ``m_ref_tvalid`` is high (DR-15), and compares every output beat, pixel or readback, with the model. The first part sends the workload case's configuration, first ten lines and records after a four-cycle reset. All 1,792 beats of the seven output lines match, and the reset edges agree with the specification's table. The second part sends the ``readback`` case. Its first segment reads every readable register back in the first three gaps after power-up, LINE_COUNT in the first packet, then writes every writable register, writes an unknown address and asks for five readbacks in one gap. A reset of three cycles after beat 100 of its last line cuts it, and the second segment reads every register back again. Of its 2,080 expected beats, 1,905 are compared (1,873 pixel and 32 readback), and the 175 beats that the reset drops are the ones the specification allows to be lost. ``make xcheck-damaged`` shows the run failing on a copy without the zero-forcing of unwritten line buffers (768 beats of lines 0 to 2 carry unknown data), on a copy whose output slice has lost its reset, and on a copy whose line count has lost its reset, where the first LINE_COUNT readback is ``85xxxxxx``. The last damage is also the sign-off fault ``xcheck_line_count_without_reset``, which runs at a release.
 
-``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (in release 1.0, chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted, and in release 1.1 five chains of 643, inverted, and three of 642, not inverted). It passes in three minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped and on a description with the wrong polarity. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
+``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (in release 1.0, chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted, and in releases 1.1 and 1.2 five chains of 643, inverted, and three of 642, not inverted). It then unloads the configuration registers after a functional reset. The 216 flops that ``tests/cases/scan_reset_values.txt`` names (shadow and active copies of LINE_PITCH, the clamps and the zone offsets, the sticky and the active STATUS, and LINE_COUNT) are loaded with the complement of their reset values, the load is read back, ``rst_n`` is held low for eight cycles with ``scan_en`` low, and the chains are unloaded and compared with the specification's reset values. A table entry that matches no flop fails the run. The simulation takes about 11 minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped, on a description with the wrong polarity, and on a netlist whose active copies' gate has lost the reset term of its enable (an AND with the inverted reset inserted before the gate's enable pin), where exactly the 48 flops of that group keep their loaded values. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
 
 Release 1.0
 -----------
@@ -284,10 +288,53 @@ The copy's own checks passed, and each failed on its damaged input. The vector c
 
 In run F5 the ECO configuration's gate-level simulation passed its 24 runs on the synthesis of the patched RTL and on the ECO's final netlist, ``equiv`` proved the final netlist equal to that synthesis and ``rtl`` compared it with the patched RTL. On the ECO database, the scan shift simulation shifted all eight chains of the 1.1 description (five of 643 flops, inverted, three of 642, true, 5,141 in all), the floorplan and scan check found the chains within one flop, and the hold margin, keep-out and abstract checks passed, each also failing on its damaged input. The ECO configuration's faults planted damage in copies of the ECO database for these checks.
 
+Bench after release 1.2
+-----------------------
+
+After release 1.2 the testbench and the vectors were opened again to close three gaps that its verification notes listed (RV-15). The RTL, the constraints, the flow scripts and release 1.2's views did not change. Commit 09969b6 carries the improved checks. The twelve runs of ``tb/mariner_trr_tb.sv`` and the vector files that they read are unchanged, because the two gaps that a test can close lie in the project's own checks, and the third is a mutant that changes no output.
+
+- The four-state run reads every register back after power-up and after a reset in mid-line, with the new ``readback`` case, and fails on a copy whose line count has lost its reset (section Four-state and scan shift simulations).
+- The scan shift simulation unloads the configuration registers after a functional reset, so the reset term of the active copies' gate enable is now held by a test on the final database, and the test fails on a placed database without that term.
+- Mutants 109 and 110 are equivalent by the reasoning below.
+
+Mutant 110 inverts the enable of the along-scan kernel registers' clock gate (``along_next`` in ``trr_kernel_regs``). Those registers take the kernel queue's read word for the next zone. The queue is read in phase zone_start(z) - 2 for the zones after zone 0, and in phase 241 for zone 0 of the next output line, one phase after the cross-scan kernel's read in phase 240. The gate opens in the advance cycle after each along-scan read (``capture_along``), and the fold reads the registers in phase zone_start(z) + 1, two advance cycles later, which for zone 0 is phase 1 of the next line. With the enable inverted, the registers load at every edge except the capture edge. The queue's wrapper holds its last read word until the next read (specification, section Memories), so the registers take the captured word one edge late, at the next edge whether the block stalls or not, and until then hold the word before it, which for zone 0 is the cross-scan kernel. No read falls between a capture and its fold, and a line starts at the earliest 272 advance cycles after the one before (specification, section Line sequencer), so every fold takes the same word as in the RTL. After a reset the registers can differ until the first capture, but the folds before it belong to line 0 of a swath, and lines 0 to 2 of a swath give no output. The egress takes only result and readback beats, so no output changes in any cycle, valid or not. The sign-off command replaces a mutant that it proves changes no output, but its proof of this one stays undecided, because the argument spans the 272 cycles of a line.
+
+Mutant 109 holds ``~write_enable`` at 1 in ``read_done`` of the trajectory SRAM's wrapper (``trr_sram_traj``). ``read_done`` marks the cycle after a read, in which the wrapper passes the macro's output and loads its held copy. With the mutant it also marks the cycle after the job's write of its record in phase 0, so in phase 1 the wrapper passes the macro's output of the write cycle and the held copy takes it, where the RTL keeps the last word read. The broadcast takes the wrapper's output only from phase 2 on, and the read of phase 1, which comes before it in every case, sets ``read_done`` again and renews both. A stall in phase 1 delays that read, and the broadcast with it. So the broadcast never takes the changed word, and no output changes.
+
+In a probe run for these notes, a trace of every output port in every cycle of the twelve runs, from the bench's own stimulus in Verilator, was the same for the RTL and for each of the two mutants. The probe is not one of the project's checks and is not kept. The command's verdict on 109 is not stable. It may set aside, without proof, a mutant whose only change is a read that no output uses, and it warns that this analysis may not finish on a large design. In run G4 it set 109 aside and drew another mutant (111), which the bench caught, so 19 of 20 control mutants were caught, as in release 1.2's sign-off (run G1), whose per-mutant verdicts were not kept. In three runs at 8 jobs on a loaded machine, on the bench before these changes (commit 578ecee), in CI at commit 09969b6 and in run G3's sign-off at commit 2980bd3, the analysis did not finish, 109 stayed a survivor and the figure was 18 of 20, still above the bar of 14.
+
+Run G4 is ``signoff run signoff/mariner_trr.toml -j 4 --only lock,design,bench,gatesim,coverage,mutants`` with an output folder of its own, in a clean clone of commit 09969b6 beside the project's lock, on copies of run G3's synthesized netlist and final database. All six checks passed (SIGNOFF PARTIAL, as ``--only`` gives) in 346 s. On the same final database the new scan shift simulation printed ``SCAN SHIFT PASS 8 chains, 899 shift cycles at 10 ns, 216 flops at their reset value after a functional reset`` in 620 s, and ``make scan-sim-damaged`` on G3's placed database caught all three damages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (commit 578ecee, RTL)
+     - After (commit 09969b6, run G4)
+   * - bench
+     - 12 runs pass
+     - 12 runs pass
+   * - gatesim
+     - 24 of 24 (run G1)
+     - 24 of 24 on G3's synthesized and final netlists, from three random starts and from all ones
+   * - coverage
+     - 100% of 584 lines and 263 branches
+     - 100% of 584 lines and 263 branches
+   * - mutants
+     - 29 of 30 and 18 of 20 caught (survivors 7, 109 and 110)
+     - 29 of 30 and 19 of 20 caught (survivors 7 and 110, 109 set aside)
+   * - four-state run
+     - workload, 1,792 pixel beats, no register read back
+     - workload and ``readback``, 3,697 beats of which 32 readback, three damaged copies caught
+   * - scan shift simulation
+     - eight chains shifted, two damaged copies caught
+     - eight chains shifted and 216 flops unloaded after a reset, three damaged copies caught
+
 Not run
 -------
 
 - The five slow faults (four-state run, scan shift, final wire) outside a release. The release run covers them.
 - DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
-- One ``make signoff`` of release 1.2 from a clean clone. Run G1 built the release in one clone by more than one make command and signed it off there, with the scan shift simulation, the four-state run and the hold, hold-cell and reserved-track checks all passing on its final database.
+- A release run (``--release``) after the bench changes, so the new fault ``xcheck_line_count_without_reset`` has been seen to fail by hand (its patch on a copy, ``make xcheck`` printing ``m_ref_tdata 85xxxxxx``) and as the damaged run of ``make xcheck-damaged``, not yet by the sign-off command.
+- The scan unload after reset inside ``make signoff``. It ran by itself on run G3's databases (section Bench after release 1.2).

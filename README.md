@@ -6,45 +6,45 @@ Mariner-TRR is the trajectory-synchronized TDI reference renderer of one sensor 
 
 *Layout of release 1.2 (run G1), drawn by `flow/layout_picture.py` from the final database and DEF (`make picture`): signal routing on M2 to M7 in light tints, supply straps faint, the eight SRAM macros (line buffers LB0 to LB5 in two rows on the west, the trajectory SRAM and the kernel queue east of the keep-out) and the keep-out, which holds no cell, no M1 to M5 shape and, in release 1.2, no signal wire on M6 or M7 either. `runs/layout_1_1.png` is release 1.1 (run F5) and `runs/layout.png` release 1.0 (run F3).*
 
-**Status: release 1.2 signed off (run G1) and signed off as a release (run G2), with every goal, `[frozen]` and all 15 own checks passing. Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. One `make signoff` of the release commit from a clean clone has not run yet, because G1 was built by more than one make command in its clone. The outline is 163.1 x 116.5 um in every release.
+**Status: release 1.2 signed off (run G1), signed off as a release (run G2) and rebuilt by one `make signoff` from a clean clone of its commit with every figure and checksum repeated (run G3), with every goal, `[frozen]` and all 15 own checks passing. The bench after release 1.2 (commit 09969b6) passes on the RTL and both netlists (run G4). Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. Its design and views are unchanged since; commit 09969b6 adds checks only. The outline is 163.1 x 116.5 um in every release.
 
 ## Targets and results
 
-Release 1.2 is a new implementation of release 1.1 from synthesis, for power and area, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets. Its figures are the sign-off command's in run G1 (`make signoff SIGNOFF_FLAGS=--record` on the build of commit 2729b9b, signed off at commit 53c6b37, whose only change is the committed views), unless the row names the project's own check. Release 1.1's are those of run F7, the rebuild of commit ac842db by one command, which repeated run F5's figures. Timing, power and IR rest on the SRAMs' typical-only views and stated powers, so they are estimates.
+Release 1.2 is a new implementation of release 1.1 from synthesis, for power and area, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets. Its figures are the sign-off command's in run G1 (`make signoff SIGNOFF_FLAGS=--record` on the build of commit 2729b9b, signed off at commit 53c6b37, whose only change is the committed views), unless the row names the project's own check. Run G3, one `make signoff` in a clean clone of the release commit 2980bd3, gave every one of them again, and `record` found all 18 recorded figures equal. Release 1.1's are those of run F7, the rebuild of commit ac842db by one command, which repeated run F5's figures. Timing, power and IR rest on the SRAMs' typical-only views and stated powers, so they are estimates.
 
 | Target (specification) | Limit | Release 1.2 | Run, commit | Release 1.1 (F7, ac842db) |
 |---|---|---|---|---|
-| Block's own power on the workload run at TT (`power_mw - macro_power_mw`, locked workload and vectors) | at most 15.8 mW (goal, 10% under release 1.1) | 14.958 mW, goal passes (-14.7%) | G1, 53c6b37 | 17.529 mW |
-| SRAM power figure (`macro_power_mw`) | within 1% of release 1.1's (goal) | 21.626 mW, goal passes | G1, 53c6b37 | 21.625 mW |
-| Cell area (`cell_area_um2`) | at most 7,264.6 um2 (goal) | 7,026.7 um2, goal passes (53,474 cells) | G1, 53c6b37 | 7,264.6 um2 (56,191 cells) |
-| Hold buffers and delay cells (`make check-hold-cells`, one script on both databases) | at most half of release 1.1's (1,628) | 920 (876 delay cells, 44 buffers) | G1, 53c6b37 | 3,256 |
-| Clock at SS, 0.63 V, 100 C, 27 ps setup uncertainty, 5% OCV | 888 ps | setup slack +17.8 ps (`func`, SS). `slack` passes in both modes at SS, TT and FF | G1, 53c6b37 | +6.2 ps |
-| Hold, 8 ps uncertainty | no violation | +7.0 ps at FF, the worst of `func` and `shift` | G1, 53c6b37 | +7.4 ps |
-| Block hold margin for flat timing at the top (specification, section Hold margin) | at least 5 ps at FF in both modes | +7.03 ps in both modes (`make check-hold-margin`) | G1, 53c6b37 | +7.43 ps |
-| `scan_en` timed in `shift` | setup and hold met | setup +5.53 ns at SS, hold +15.8 ps at FF (flow's final timing) | G1, 53c6b37 | +5.53 ns, +14.5 ps |
-| Clock-pin slew, port-register skew | 60 ps at TT, 44.4 ps | 38.6 ps, 37.1 ps (`func`, SS), `clocks` passes | G1, 53c6b37 | 54.3 ps, 32.0 ps |
-| Clock latency and skew | reported | mean arrival 284.2 ps at SS (156.9 at FF), skew 99.7 ps | G1, 53c6b37 | 241.4 ps (140.6), 54.3 ps |
-| Throughput, gapless neighbours | at most 272 cycles a line | 272 (goal passes) | G1, 53c6b37 | 272 |
-| Throughput, 16 idle input cycles a line | recorded | 284.38 | G1, 53c6b37 | 284.38 |
-| Port budgets, uncertainty, derates, drivers, loads | the locked limits | `sdc`, `constrained` and `exceptions` pass | G1, 53c6b37 | the same |
-| Placed cells | about 50,000 | 53,474 (synthesis 47,501) | G1, 53c6b37 | 56,191 (48,181) |
-| Utilization of the free area | 54% at RTL freeze, reported since | 51.73% (`make check-final`) | G1, 53c6b37 | 53.48% |
-| Outline, ports, pins, pin order, macro places | release 1.1's (`[frozen]`) | `frozen` passes against release 1.1's die, rows, macros and pins (5 of 5), die 163.1 x 116.5 um (goal passes) | G1, 53c6b37 | release 1.0's |
-| SLVT share | at most 28% of cells | 9.24% | G1, 53c6b37 | 7.76% |
-| Keep-out, 20 x 20 um at 40% / 55% | no cell, no M1 to M5 route | no cell, and no M1 to M5 or V1 to V4 shape in the GDS (`make check-keepout-gds`). The abstract leaves it open (`make check-abstract`) | G1, 53c6b37 | the same |
-| M6 and M7 tracks over the keep-out | every track free in release 1.1 stays free | all 260 and 258 still free (`make check-keepout-tracks`), 265 and 273 of 313 free, no block signal over the box | G1, 53c6b37 | 260 and 258 free |
-| Signal layers | M1 to M7 | none above M7 (`routing` passes with top layer M7) | G1, 53c6b37 | the same |
-| Static IR drop, 2.5 mW per two-port macro, 3 mW for the 256x64 | 2.5% per rail | 1.55% VDD, 2.31% VSS | G1, 53c6b37 | 1.57%, 1.10% |
-| Power on the workload run | recorded | 36.58 mW at TT, of which SRAMs 21.63 mW | G1, 53c6b37 | 39.15 mW |
-| DRC and LVS | clean | kit deck 0 violations on 41 of 204 windows. `lvs` passes (no device extraction on ASAP7) | G1, 53c6b37 | the same |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's, a buffer at each port | `electrical` passes, with a buffer at every port | G1, 53c6b37 | the same |
-| Final netlist against the RTL and the synthesized netlist | equal | `equiv` and `rtl` pass, with `scan_en` = 0. 623 of the 16,641 compare points of `rtl` rest on 20,000 random cycles, not on a proof | G1, 53c6b37 | the same, 622 points |
-| Scan | full scan, eight chains, 100 MHz, within one flop | 5,139 flops in chains of 643 and 642, 96.9% of scan links on one clock net at placement. `make scan-sim` shifts every chain of the final netlist with the described length and polarity | G1, 53c6b37 | 5,141 in chains of 643 and 642 |
-| No unknown output after reset (four-state) | none | none (`make xcheck`) | G1, 53c6b37 | none |
-| Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 runs pass on the RTL and on both netlists. 100% of lines and branches. 29 of 30 and 19 of 20 mutants caught | G1, 53c6b37 | 12 runs, 100%, 29 of 30 and 20 of 20 |
-| Faults planted in the project's own checks | each caught | 7 of 7 at sign-off, and all own damaged runs fail for their reason | G1, 53c6b37 | 3 of 3 and 5 of 5 |
-| Hand-off views | as built | `rebuilt` passes on the abstract, four timing views, two constraint files and the chain description in `views/1.2/` | G1, 53c6b37 | `views/1.1/` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`frozen`, goals and faults among them), and all 15 own checks pass | G1, 53c6b37 | SIGNOFF PASS (F7) |
+| Block's own power on the workload run at TT (`power_mw - macro_power_mw`, locked workload and vectors) | at most 15.8 mW (goal, 10% under release 1.1) | 14.958 mW, goal passes (-14.7%) | G1, 53c6b37; G3, 2980bd3 | 17.529 mW |
+| SRAM power figure (`macro_power_mw`) | within 1% of release 1.1's (goal) | 21.626 mW, goal passes | G1, 53c6b37; G3, 2980bd3 | 21.625 mW |
+| Cell area (`cell_area_um2`) | at most 7,264.6 um2 (goal) | 7,026.7 um2, goal passes (53,474 cells) | G1, 53c6b37; G3, 2980bd3 | 7,264.6 um2 (56,191 cells) |
+| Hold buffers and delay cells (`make check-hold-cells`, one script on both databases) | at most half of release 1.1's (1,628) | 920 (876 delay cells, 44 buffers) | G1, 53c6b37; G3, 2980bd3 | 3,256 |
+| Clock at SS, 0.63 V, 100 C, 27 ps setup uncertainty, 5% OCV | 888 ps | setup slack +17.8 ps (`func`, SS). `slack` passes in both modes at SS, TT and FF | G1, 53c6b37; G3, 2980bd3 | +6.2 ps |
+| Hold, 8 ps uncertainty | no violation | +7.0 ps at FF, the worst of `func` and `shift` | G1, 53c6b37; G3, 2980bd3 | +7.4 ps |
+| Block hold margin for flat timing at the top (specification, section Hold margin) | at least 5 ps at FF in both modes | +7.03 ps in both modes (`make check-hold-margin`) | G1, 53c6b37; G3, 2980bd3 | +7.43 ps |
+| `scan_en` timed in `shift` | setup and hold met | setup +5.53 ns at SS, hold +15.8 ps at FF (flow's final timing) | G1, 53c6b37; G3, 2980bd3 | +5.53 ns, +14.5 ps |
+| Clock-pin slew, port-register skew | 60 ps at TT, 44.4 ps | 38.6 ps, 37.1 ps (`func`, SS), `clocks` passes | G1, 53c6b37; G3, 2980bd3 | 54.3 ps, 32.0 ps |
+| Clock latency and skew | reported | mean arrival 284.2 ps at SS (156.9 at FF), skew 99.7 ps | G1, 53c6b37; G3, 2980bd3 | 241.4 ps (140.6), 54.3 ps |
+| Throughput, gapless neighbours | at most 272 cycles a line | 272 (goal passes) | G1, 53c6b37; G3, 2980bd3 | 272 |
+| Throughput, 16 idle input cycles a line | recorded | 284.38 | G1, 53c6b37; G3, 2980bd3 | 284.38 |
+| Port budgets, uncertainty, derates, drivers, loads | the locked limits | `sdc`, `constrained` and `exceptions` pass | G1, 53c6b37; G3, 2980bd3 | the same |
+| Placed cells | about 50,000 | 53,474 (synthesis 47,501) | G1, 53c6b37; G3, 2980bd3 | 56,191 (48,181) |
+| Utilization of the free area | 54% at RTL freeze, reported since | 51.73% (`make check-final`) | G1, 53c6b37; G3, 2980bd3 | 53.48% |
+| Outline, ports, pins, pin order, macro places | release 1.1's (`[frozen]`) | `frozen` passes against release 1.1's die, rows, macros and pins (5 of 5), die 163.1 x 116.5 um (goal passes) | G1, 53c6b37; G3, 2980bd3 | release 1.0's |
+| SLVT share | at most 28% of cells | 9.24% | G1, 53c6b37; G3, 2980bd3 | 7.76% |
+| Keep-out, 20 x 20 um at 40% / 55% | no cell, no M1 to M5 route | no cell, and no M1 to M5 or V1 to V4 shape in the GDS (`make check-keepout-gds`). The abstract leaves it open (`make check-abstract`) | G1, 53c6b37; G3, 2980bd3 | the same |
+| M6 and M7 tracks over the keep-out | every track free in release 1.1 stays free | all 260 and 258 still free (`make check-keepout-tracks`), 265 and 273 of 313 free, no block signal over the box | G1, 53c6b37; G3, 2980bd3 | 260 and 258 free |
+| Signal layers | M1 to M7 | none above M7 (`routing` passes with top layer M7) | G1, 53c6b37; G3, 2980bd3 | the same |
+| Static IR drop, 2.5 mW per two-port macro, 3 mW for the 256x64 | 2.5% per rail | 1.55% VDD, 2.31% VSS | G1, 53c6b37; G3, 2980bd3 | 1.57%, 1.10% |
+| Power on the workload run | recorded | 36.58 mW at TT, of which SRAMs 21.63 mW | G1, 53c6b37; G3, 2980bd3 | 39.15 mW |
+| DRC and LVS | clean | kit deck 0 violations on 41 of 204 windows. `lvs` passes (no device extraction on ASAP7) | G1, 53c6b37; G3, 2980bd3 | the same |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's, a buffer at each port | `electrical` passes, with a buffer at every port | G1, 53c6b37; G3, 2980bd3 | the same |
+| Final netlist against the RTL and the synthesized netlist | equal | `equiv` and `rtl` pass, with `scan_en` = 0. 623 of the 16,641 compare points of `rtl` rest on 20,000 random cycles, not on a proof | G1, 53c6b37; G3, 2980bd3 | the same, 622 points |
+| Scan | full scan, eight chains, 100 MHz, within one flop | 5,139 flops in chains of 643 and 642, 96.9% of scan links on one clock net at placement. `make scan-sim` shifts every chain of the final netlist with the described length and polarity, and unloads the 216 configuration flops after a functional reset with their reset values | G1, 53c6b37; reset unload G4, 09969b6 on G3's database | 5,141 in chains of 643 and 642 |
+| No unknown output after reset (four-state) | none | none, with every register read back after power-up and after a reset in mid-line (`make xcheck`), and three damaged copies caught, the line count without reset among them | 09969b6, CI | none (pixel beats only) |
+| Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 runs pass on the RTL and on both netlists (24 of 24 gate-level runs). 100% of lines and branches. 29 of 30 and 19 of 20 mutants caught. The three survivors are equivalent by reasoning (verification notes), and in G3 the command left mutant 109 a survivor (18 of 20) | G4, 09969b6 on G3's netlists | 12 runs, 100%, 29 of 30 and 20 of 20 |
+| Faults planted in the project's own checks | each caught | 7 of 7 at sign-off, and all own damaged runs fail for their reason | G1, 53c6b37; G3, 2980bd3 | 3 of 3 and 5 of 5 |
+| Hand-off views | as built | `rebuilt` passes on the abstract, four timing views, two constraint files and the chain description in `views/1.2/` | G1, 53c6b37; G3, 2980bd3 | `views/1.1/` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`frozen`, goals and faults among them), 32 with `record` in G3, and all 15 own checks pass | G1, 53c6b37; G3, 2980bd3 | SIGNOFF PASS (F7) |
 | Release run | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS as a release, 32 checks (lock, 12 of 12 faults, record 18 of 18, `frozen` and the goals among them) | G2, 2980bd3 | SIGNOFF PASS (F6) |
 
 ### Power by group
@@ -70,27 +70,28 @@ The block's own power on the workload run at TT, from the sign-off's per-instanc
 
 Closed:
 
-- Specification, interface and integration notes, review tables (DR-01 to DR-22, RV-01 to RV-11, ECO-01 to ECO-05 and PWR-01 to PWR-08) and reference model, with the test vectors generated from the model. The main line carries release 1.1's function, and the testbench and its vectors are locked.
+- Specification, interface and integration notes, review tables (DR-01 to DR-22, RV-01 to RV-12 and RV-15, ECO-01 to ECO-05 and PWR-01 to PWR-08) and reference model, with the test vectors generated from the model. The main line carries release 1.1's function. The specification's limits are locked.
 - RTL of every unit at full size, with the eight macros behind wrappers. The configuration registers and the command word now load through clock gates. The testbench has twelve runs, checked beat for beat against the model.
 - The whole flow from synthesis to GDS and the hand-off views, driven by make with content-hash stages, with the global route as a stage of its own where changes are judged.
 - Release 1.2: the block's own power cut from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's outline, ports, pins, pin order and macro places held by `frozen`, every M6 and M7 track that release 1.1 leaves free over the keep-out still free, and the timing margins kept (run G1). The levers came from the breakdown of release 1.1: a clock tree built for power, scan chains stitched from the clock-gate groups, hold repair with delay cells before detailed routing, and clock gating of the configuration registers. Downsizing was tried and not taken (run C2).
 - Release 1.1 rebuilt by one `make signoff` in a clean clone of its commit, with both releases signing off and all 22 hand-off checksums equal to the release notes (run F7, RV-11).
+- Release 1.2 rebuilt by one `make signoff` in a clean clone of commit 2980bd3 beside the lock: SIGNOFF PASS with 32 checks, all 18 recorded figures and all 11 hand-off checksums equal, and all 15 own checks passing, in 3 h 45 min (run G3, RV-12). Its build is kept as the reference database of the next implementation.
+- The bench after release 1.2 (commit 09969b6, RV-15). The four-state run reads every register back after power-up and after a reset in mid-line, and fails on a copy whose line count has lost its reset (also a release fault). The scan shift simulation unloads the configuration registers after a functional reset against their reset values, which holds the reset term of the active copies' gate enable, and fails on a netlist without that term. Control mutants 109 and 110 are shown equivalent by reasoning. Bench, gate-level runs, coverage and mutants pass on G3's netlists (run G4).
 - Sign-off of release 1.2: timing in both modes at SS, TT and FF with extracted parasitics, clocks, electrical, IR drop, power, placement, routing, DRC, LVS, the netlist against the RTL and the synthesized netlist, `frozen`, the goals on power, SRAM power and area, the faults of the project's own checks, and the 15 own checks (run G1). The release run of the same build (run G2) ended SIGNOFF PASS as a release with nothing open.
 
 Open:
 
 - Every timing, power and IR figure rests on the SRAMs' typical-only views and stated powers, so it is an estimate.
 - The VSS drop of release 1.2 is 2.31% against the 2.5% limit, at the tree's root buffer just below the keep-out's corner, where release 1.1 had 1.10%. The port-register skew is 37.1 ps against 44.4 ps (32.0 ps in release 1.1). Both pass, with less room than before.
-- Release 1.2 was built in one clone by more than one make command (run G1). One `make signoff` from a clean clone of the release commit is still to run.
 - Top-level wires over the block on M6 and M7 are not in the block's parasitics. The integration notes ask the top to check them against the abstract of release 1.2 and to time them flat.
 - DRC runs on 41 of the 204 windows that the sign-off command draws, LVS traces metal without device extraction, and the kit has no antenna rules.
-- The locked testbench leaves control mutant 110 (`u_kernel_regs.u_along_gate.enable` inverted) uncaught, and the reset of the configuration unit's active copies reaches no output, so no test holds it. The four-state run reads no register back. The verification notes list these.
+- Control mutant 110 (`u_kernel_regs.u_along_gate.enable` inverted) and, in some runs of the command, control mutant 109 stay survivors. Both change no output, by reasoning and not by proof, so no test at the ports catches them. The reset of the active configuration copies reaches no port, and only the scan unload on the final database holds it, so an RTL mutant of it cannot be caught. The scan shift simulation now takes about 11 minutes. The verification notes list these and the four-state run's limits.
 
 ## Releases
 
 ### Release 1.2
 
-Release 1.2 is commit 2980bd3: the flow of commit 2729b9b, built in run G1, with its hand-off views in `views/1.2/` and its figures in `runs/signoff.csv`. It is a new implementation of release 1.1 from synthesis that cuts the block's own power by 14.7% and its hold cells by 72%, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets, so the top level takes it in place of release 1.1 with new views. `make signoff` in a clean clone builds it from synthesis and signs it off beside the project's own checks. Run G1 built it in one clean clone and ended SIGNOFF PASS with all 15 own checks passing, and the release run (run G2, `signoff run signoff/mariner_trr.toml --release` on G1's build at commit 2980bd3) ended SIGNOFF PASS as a release, with 32 checks, every fault caught and every recorded figure equal to G1's. The hand-off set is the same eleven files, built by `make views` (`make checksums` prints their SHA-256, which the release notes list). For the top level, the abstract (no block signal over the keep-out on M6 and M7), the timing views and constraints (a later mean clock arrival), the chain order and polarities and the power change, while the outline, pins and supply stay (integration notes, section Release 1.2).
+Release 1.2 is commit 2980bd3: the flow of commit 2729b9b, built in run G1, with its hand-off views in `views/1.2/` and its figures in `runs/signoff.csv`. It is a new implementation of release 1.1 from synthesis that cuts the block's own power by 14.7% and its hold cells by 72%, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets, so the top level takes it in place of release 1.1 with new views. `make signoff` in a clean clone builds it from synthesis and signs it off beside the project's own checks. Run G1 built it in one clean clone and ended SIGNOFF PASS with all 15 own checks passing, and the release run (run G2, `signoff run signoff/mariner_trr.toml --release` on G1's build at commit 2980bd3) ended SIGNOFF PASS as a release, with 32 checks, every fault caught and every recorded figure equal to G1's. Run G3 rebuilt it by one `make signoff` in a clean clone of 2980bd3 beside the lock and gave every figure, every recorded figure and all eleven checksums again. The design and views of release 1.2 are unchanged on the main line, and commit 09969b6 carries the improved bench: the four-state run's readbacks, the scan unload after reset and one more release fault. The hand-off set is the same eleven files, built by `make views` (`make checksums` prints their SHA-256, which the release notes list). For the top level, the abstract (no block signal over the keep-out on M6 and M7), the timing views and constraints (a later mean clock arrival), the chain order and polarities and the power change, while the outline, pins and supply stay (integration notes, section Release 1.2).
 
 ### Release 1.1
 
