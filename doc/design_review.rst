@@ -201,7 +201,7 @@ A second review read the block of run F2 as a top-level team reads a hand-off. I
      - Three gaps of the bench. Control mutant 110 (``u_kernel_regs.u_along_gate.enable`` inverted) passes all twelve runs. The four-state run reads no register back, so a LINE_COUNT without reset passes it. No test holds the reset term in the enable of the active copies' clock gate.
      - medium
      - Mutant 110 changes no output in any cycle, by the reasoning in the verification notes (section Bench after release 1.2), so no test at the ports can catch it, and mutant 109, a new survivor of the same kind, is shown the same way. The four-state run reads every register back after power-up and after a reset in mid-line, with a damaged copy and a release fault for the line count without reset. The scan shift simulation unloads the configuration registers after a functional reset and compares them with their reset values, with a damaged netlist whose active copies' gate has lost its reset term.
-     - ``make xcheck`` and ``make xcheck-damaged``, the fault ``xcheck_line_count_without_reset``, ``make scan-sim`` and ``make scan-sim-damaged`` (run G3's databases), and run G4
+     - ``make xcheck`` and ``make xcheck-damaged``, the fault ``xcheck_line_count_without_reset``, ``make scan-sim`` and ``make scan-sim-damaged`` (run G3's databases), and runs G4 and G5
 
 Release 1.1
 -----------

@@ -61,7 +61,7 @@ Rebuilding release 1.2
 
 ``make signoff`` in a clean clone rebuilds every stage from synthesis and runs the sign-off and the project's own checks, and ``make checksums`` prints the checksums above. G1 was built in two make commands in one clone (``make groute`` and ``make views``, with the clock tree and global route stages run again once the clock slew step was added). Run G3 then ran ``make signoff`` once in a clean clone of commit 2980bd3 beside the project's lock. It ended SIGNOFF PASS with 32 checks and all 15 own checks passing, ``record`` found all 18 recorded figures equal, and ``make checksums`` gave the eleven checksums above exactly.
 
-Release 1.2's design and views are unchanged after it. Commit 09969b6 carries the improved bench: the four-state run reads every register back after power-up and after a reset in mid-line, the scan shift simulation unloads the configuration registers after a functional reset, and the sign-off configuration has one more release fault, the line count without reset. Run G4 ran the bench, the gate-level runs, coverage and mutants of that commit on G3's netlists, and all passed (verification notes, section Bench after release 1.2).
+Release 1.2's design and views are unchanged after it. Commit 09969b6 carries the improved bench: the four-state run reads every register back after power-up and after a reset in mid-line, the scan shift simulation unloads the configuration registers after a functional reset, and the sign-off configuration has one more release fault, the line count without reset. Run G4 ran the bench, the gate-level runs, coverage and mutants of that commit on G3's netlists, and all passed, and run G5 ran the release bars of that commit on G3's build, SIGNOFF PASS with 13 of 13 faults caught (verification notes, section Bench after release 1.2).
 
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~

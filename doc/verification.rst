@@ -297,13 +297,13 @@ After release 1.2 the testbench and the vectors were opened again to close three
 - The scan shift simulation unloads the configuration registers after a functional reset, so the reset term of the active copies' gate enable is now held by a test on the final database, and the test fails on a placed database without that term.
 - Mutants 109 and 110 are equivalent by the reasoning below.
 
-Mutant 110 inverts the enable of the along-scan kernel registers' clock gate (``along_next`` in ``trr_kernel_regs``). Those registers take the kernel queue's read word for the next zone. The queue is read in phase zone_start(z) - 2 for the zones after zone 0, and in phase 241 for zone 0 of the next output line, one phase after the cross-scan kernel's read in phase 240. The gate opens in the advance cycle after each along-scan read (``capture_along``), and the fold reads the registers in phase zone_start(z) + 1, two advance cycles later, which for zone 0 is phase 1 of the next line. With the enable inverted, the registers load at every edge except the capture edge. The queue's wrapper holds its last read word until the next read (specification, section Memories), so the registers take the captured word one edge late, at the next edge whether the block stalls or not, and until then hold the word before it, which for zone 0 is the cross-scan kernel. No read falls between a capture and its fold, and a line starts at the earliest 272 advance cycles after the one before (specification, section Line sequencer), so every fold takes the same word as in the RTL. After a reset the registers can differ until the first capture, but the folds before it belong to line 0 of a swath, and lines 0 to 2 of a swath give no output. The egress takes only result and readback beats, so no output changes in any cycle, valid or not. The sign-off command replaces a mutant that it proves changes no output, but its proof of this one stays undecided, because the argument spans the 272 cycles of a line.
+Mutant 110 inverts the enable of the along-scan kernel registers' clock gate (``along_next`` in ``trr_kernel_regs``). Those registers take the kernel queue's read word for the next zone. The queue is read in phase zone_start(z) - 2 for the zones after zone 0, and in phase 241 for zone 0 of the next output line, one phase after the cross-scan kernel's read in phase 240. The gate opens in the advance cycle after each along-scan read (``capture_along``), and the fold reads the registers in phase zone_start(z) + 1, two advance cycles later, which for zone 0 is phase 1 of the next line. With the enable inverted, the registers load at every edge except the capture edge. The queue's wrapper holds its last read word until the next read (specification, section Memories), so the registers take the captured word one edge late, at the next edge whether the block stalls or not, and until then hold the word before it, which for zone 0 is the cross-scan kernel. No read falls between a capture and its fold, and a line starts at the earliest 272 advance cycles after the one before (specification, section Line sequencer), so every fold takes the same word as in the RTL. After a reset the registers can differ until the first capture, but the folds before it belong to line 0 of a swath, and lines 0 to 2 of a swath give no output. The egress takes only result and readback beats, so no output changes in any cycle, valid or not. The sign-off command replaces a mutant that it proves changes no output, but its proof of this one stays undecided within its time limit, and the argument above needs the 272 cycles of a line.
 
 Mutant 109 holds ``~write_enable`` at 1 in ``read_done`` of the trajectory SRAM's wrapper (``trr_sram_traj``). ``read_done`` marks the cycle after a read, in which the wrapper passes the macro's output and loads its held copy. With the mutant it also marks the cycle after the job's write of its record in phase 0, so in phase 1 the wrapper passes the macro's output of the write cycle and the held copy takes it, where the RTL keeps the last word read. The broadcast takes the wrapper's output only from phase 2 on, and the read of phase 1, which comes before it in every case, sets ``read_done`` again and renews both. A stall in phase 1 delays that read, and the broadcast with it. So the broadcast never takes the changed word, and no output changes.
 
-In a probe run for these notes, a trace of every output port in every cycle of the twelve runs, from the bench's own stimulus in Verilator, was the same for the RTL and for each of the two mutants. The probe is not one of the project's checks and is not kept. The command's verdict on 109 is not stable. It may set aside, without proof, a mutant whose only change is a read that no output uses, and it warns that this analysis may not finish on a large design. In run G4 it set 109 aside and drew another mutant (111), which the bench caught, so 19 of 20 control mutants were caught, as in release 1.2's sign-off (run G1), whose per-mutant verdicts were not kept. In three runs at 8 jobs on a loaded machine, on the bench before these changes (commit 578ecee), in CI at commit 09969b6 and in run G3's sign-off at commit 2980bd3, the analysis did not finish, 109 stayed a survivor and the figure was 18 of 20, still above the bar of 14.
+In a probe run for these notes, a trace of every output port in every cycle of the twelve runs, from the bench's own stimulus in Verilator, was the same for the RTL and for each of the two mutants. The probe is not one of the project's checks and is not kept. The command's verdict on 109 is not stable. It may set aside, without proof, a mutant whose only change is a read that no output uses, and it warns that this analysis may not finish on a large design. In runs G4 and G5 it set 109 aside and drew another mutant (111), which the bench caught, so 19 of 20 control mutants were caught, as in release 1.2's sign-off (run G1), whose per-mutant verdicts were not kept. In three other runs, on the bench before these changes (commit 578ecee), in CI at commit 09969b6 and in run G3's sign-off at commit 2980bd3, each beside other jobs on the machine, 109 stayed a survivor and the figure was 18 of 20, still above the bar of 14.
 
-Run G4 is ``signoff run signoff/mariner_trr.toml -j 4 --only lock,design,bench,gatesim,coverage,mutants`` with an output folder of its own, in a clean clone of commit 09969b6 beside the project's lock, on copies of run G3's synthesized netlist and final database. All six checks passed (SIGNOFF PARTIAL, as ``--only`` gives) in 346 s. On the same final database the new scan shift simulation printed ``SCAN SHIFT PASS 8 chains, 899 shift cycles at 10 ns, 216 flops at their reset value after a functional reset`` in 620 s, and ``make scan-sim-damaged`` on G3's placed database caught all three damages.
+Run G4 is ``signoff run signoff/mariner_trr.toml -j 4 --only lock,design,bench,gatesim,coverage,mutants`` with an output folder of its own, in a clean clone of commit 09969b6 beside the project's lock, on copies of run G3's synthesized netlist and final database. All six checks passed (SIGNOFF PARTIAL, as ``--only`` gives) in 346 s. On the same final database the new scan shift simulation printed ``SCAN SHIFT PASS 8 chains, 899 shift cycles at 10 ns, 216 flops at their reset value after a functional reset`` in 620 s, and ``make scan-sim-damaged`` on G3's placed database caught all three damages. Run G5, ``signoff run --release`` at commit 09969b6 on a copy of G3's flow folder, ended SIGNOFF PASS with 13 of 13 faults caught, the new ``xcheck_line_count_without_reset`` (``printed 'm_ref_tdata 85xxxxxx'``) and both scan faults on the new simulation among them.
 
 .. list-table::
    :header-rows: 1
@@ -336,5 +336,4 @@ Not run
 - The five slow faults (four-state run, scan shift, final wire) outside a release. The release run covers them.
 - DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
-- A release run (``--release``) after the bench changes, so the new fault ``xcheck_line_count_without_reset`` has been seen to fail by hand (its patch on a copy, ``make xcheck`` printing ``m_ref_tdata 85xxxxxx``) and as the damaged run of ``make xcheck-damaged``, not yet by the sign-off command.
-- The scan unload after reset inside ``make signoff``. It ran by itself on run G3's databases (section Bench after release 1.2).
+- ``make signoff`` of commit 09969b6 or later as one command. Its checks ran on run G3's build in runs G4 and G5, but not inside one ``make signoff``.

@@ -1,4 +1,4 @@
-G3 and G4: release 1.2 rebuilt by one command, and the bench after it
+G3 to G5: release 1.2 rebuilt by one command, and the bench after it
 =====================================================================
 
 Release 1.2 was signed off in run G1 on a build made by more than one make command in its clone (RV-12). G3 is ``make signoff`` run once, in a clean clone of commit 2980bd3 with the project's lock beside it, ``build/`` a link to a cache folder and the flow at its pinned 7 threads. The lock now holds the specification's limits alone, so ``lock`` compared them::
@@ -72,7 +72,7 @@ G1 had 31 checks because its ``--record`` run wrote ``runs/signoff.csv`` instead
      - 29 of 30, 19 of 20
      - 29 of 30, 18 of 20
 
-The one difference is the control mutant figure. Mutant 109 survived in G3, where G1 counted 19 of 20. The command sets 109 aside only when its analysis of RAM reads finishes, and in G3, as in two other runs at 8 jobs on a loaded machine, it did not (verification notes, section Bench after release 1.2). The bar is 14 of 20.
+The one difference is the control mutant figure. Mutant 109 survived in G3, where G1 counted 19 of 20. The command sets 109 aside only when its analysis of RAM reads finishes, which it did in runs G4 and G5 and not in G3 or in two other runs made beside other jobs (verification notes, section Bench after release 1.2). The bar is 14 of 20.
 
 The build stays under the cache folder as the reference database of the next implementation.
 
@@ -99,8 +99,18 @@ On G3's final database the scan shift simulation of commit 09969b6 printed::
 
 in 620 s, against about 3 minutes for the shift test alone. Its damaged runs on G3's placed database caught the swapped scan inputs, the wrong polarity and the active copies' gate without its reset term, the last with ``SCAN RESET FAIL 48 of 216 flops``. ``make xcheck`` and ``make xcheck-damaged`` need no database and passed in CI at commit 09969b6.
 
+G5: the release bars with the improved bench
+--------------------------------------------
+
+The new fault ``xcheck_line_count_without_reset`` and the scan faults with the new scan shift simulation run only at a release. G5 is ``signoff run signoff/mariner_trr.toml -j 8 --release --out build/signoff/g5`` in the clone of run G4, on a copy of G3's whole flow folder, whose stage hashes equal those of commit 09969b6. It is a run of the release bars, not a new release, and it took 46 minutes::
+
+    PASS  faults       13 of 13 items passed, 1572 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mariner_trr: 32 passed; not applicable: antenna, levels
+
+The new fault's item reads ``xcheck_line_count_without_reset | the command exited with 2 and printed 'm_ref_tdata 85xxxxxx'``, and both scan faults failed the new simulation for their stated reason. Every other figure and verdict equals G3's, except that 109 was set aside again (19 of 20 control mutants caught).
+
 Not run
 -------
 
-- ``signoff run --release`` on G3's build. No new release is made, and the new fault ``xcheck_line_count_without_reset`` runs only at a release. Its patch, applied to a copy of the project by hand, made ``make xcheck`` fail with ``m_ref_tdata 85xxxxxx``.
-- The scan shift simulation of commit 09969b6 inside ``make signoff``. It ran on G3's databases by itself, as above.
+- ``make signoff`` of commit 09969b6 or later as one command. Its flow stages are release 1.2's, which G3 built, and its checks ran on G3's build in runs G4 and G5, but the own checks of that commit have not run inside one ``make signoff``, where the scan simulation now adds about 45 minutes (the shift check and its three damaged runs).

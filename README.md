@@ -6,7 +6,7 @@ Mariner-TRR is the trajectory-synchronized TDI reference renderer of one sensor 
 
 *Layout of release 1.2 (run G1), drawn by `flow/layout_picture.py` from the final database and DEF (`make picture`): signal routing on M2 to M7 in light tints, supply straps faint, the eight SRAM macros (line buffers LB0 to LB5 in two rows on the west, the trajectory SRAM and the kernel queue east of the keep-out) and the keep-out, which holds no cell, no M1 to M5 shape and, in release 1.2, no signal wire on M6 or M7 either. `runs/layout_1_1.png` is release 1.1 (run F5) and `runs/layout.png` release 1.0 (run F3).*
 
-**Status: release 1.2 signed off (run G1), signed off as a release (run G2) and rebuilt by one `make signoff` from a clean clone of its commit with every figure and checksum repeated (run G3), with every goal, `[frozen]` and all 15 own checks passing. The bench after release 1.2 (commit 09969b6) passes on the RTL and both netlists (run G4). Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. Its design and views are unchanged since; commit 09969b6 adds checks only. The outline is 163.1 x 116.5 um in every release.
+**Status: release 1.2 signed off (run G1), signed off as a release (run G2) and rebuilt by one `make signoff` from a clean clone of its commit with every figure and checksum repeated (run G3), with every goal, `[frozen]` and all 15 own checks passing. The bench after release 1.2 (commit 09969b6) passes on the RTL and both netlists (run G4) and passes the release bars on G3's build with 13 of 13 faults caught (run G5). Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. Its design and views are unchanged since; commit 09969b6 adds checks only. The outline is 163.1 x 116.5 um in every release.
 
 ## Targets and results
 
@@ -42,10 +42,10 @@ Release 1.2 is a new implementation of release 1.1 from synthesis, for power and
 | Scan | full scan, eight chains, 100 MHz, within one flop | 5,139 flops in chains of 643 and 642, 96.9% of scan links on one clock net at placement. `make scan-sim` shifts every chain of the final netlist with the described length and polarity, and unloads the 216 configuration flops after a functional reset with their reset values | G1, 53c6b37; reset unload G4, 09969b6 on G3's database | 5,141 in chains of 643 and 642 |
 | No unknown output after reset (four-state) | none | none, with every register read back after power-up and after a reset in mid-line (`make xcheck`), and three damaged copies caught, the line count without reset among them | 09969b6, CI | none (pixel beats only) |
 | Bench, coverage, mutants | all runs pass, 90%, 85% and 70% | 12 runs pass on the RTL and on both netlists (24 of 24 gate-level runs). 100% of lines and branches. 29 of 30 and 19 of 20 mutants caught. The three survivors are equivalent by reasoning (verification notes), and in G3 the command left mutant 109 a survivor (18 of 20) | G4, 09969b6 on G3's netlists | 12 runs, 100%, 29 of 30 and 20 of 20 |
-| Faults planted in the project's own checks | each caught | 7 of 7 at sign-off, and all own damaged runs fail for their reason | G1, 53c6b37; G3, 2980bd3 | 3 of 3 and 5 of 5 |
+| Faults planted in the project's own checks | each caught | 7 of 7 at sign-off, and all own damaged runs fail for their reason. 13 of 13 in the release bars with the improved bench, the line count without reset among them | G1, 53c6b37; G3, 2980bd3; G5, 09969b6 | 3 of 3 and 5 of 5 |
 | Hand-off views | as built | `rebuilt` passes on the abstract, four timing views, two constraint files and the chain description in `views/1.2/` | G1, 53c6b37; G3, 2980bd3 | `views/1.1/` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`frozen`, goals and faults among them), 32 with `record` in G3, and all 15 own checks pass | G1, 53c6b37; G3, 2980bd3 | SIGNOFF PASS (F7) |
-| Release run | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS as a release, 32 checks (lock, 12 of 12 faults, record 18 of 18, `frozen` and the goals among them) | G2, 2980bd3 | SIGNOFF PASS (F6) |
+| Release run | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS as a release, 32 checks (lock, 12 of 12 faults, record 18 of 18, `frozen` and the goals among them). The same bars with the improved bench on G3's build: SIGNOFF PASS, 13 of 13 faults | G2, 2980bd3; G5, 09969b6 | SIGNOFF PASS (F6) |
 
 ### Power by group
 
@@ -76,7 +76,7 @@ Closed:
 - Release 1.2: the block's own power cut from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's outline, ports, pins, pin order and macro places held by `frozen`, every M6 and M7 track that release 1.1 leaves free over the keep-out still free, and the timing margins kept (run G1). The levers came from the breakdown of release 1.1: a clock tree built for power, scan chains stitched from the clock-gate groups, hold repair with delay cells before detailed routing, and clock gating of the configuration registers. Downsizing was tried and not taken (run C2).
 - Release 1.1 rebuilt by one `make signoff` in a clean clone of its commit, with both releases signing off and all 22 hand-off checksums equal to the release notes (run F7, RV-11).
 - Release 1.2 rebuilt by one `make signoff` in a clean clone of commit 2980bd3 beside the lock: SIGNOFF PASS with 32 checks, all 18 recorded figures and all 11 hand-off checksums equal, and all 15 own checks passing, in 3 h 45 min (run G3, RV-12). Its build is kept as the reference database of the next implementation.
-- The bench after release 1.2 (commit 09969b6, RV-15). The four-state run reads every register back after power-up and after a reset in mid-line, and fails on a copy whose line count has lost its reset (also a release fault). The scan shift simulation unloads the configuration registers after a functional reset against their reset values, which holds the reset term of the active copies' gate enable, and fails on a netlist without that term. Control mutants 109 and 110 are shown equivalent by reasoning. Bench, gate-level runs, coverage and mutants pass on G3's netlists (run G4).
+- The bench after release 1.2 (commit 09969b6, RV-15). The four-state run reads every register back after power-up and after a reset in mid-line, and fails on a copy whose line count has lost its reset (also a release fault). The scan shift simulation unloads the configuration registers after a functional reset against their reset values, which holds the reset term of the active copies' gate enable, and fails on a netlist without that term. Control mutants 109 and 110 are shown equivalent by reasoning. Bench, gate-level runs, coverage and mutants pass on G3's netlists (run G4), and the release bars with all 13 faults pass on G3's build (run G5).
 - Sign-off of release 1.2: timing in both modes at SS, TT and FF with extracted parasitics, clocks, electrical, IR drop, power, placement, routing, DRC, LVS, the netlist against the RTL and the synthesized netlist, `frozen`, the goals on power, SRAM power and area, the faults of the project's own checks, and the 15 own checks (run G1). The release run of the same build (run G2) ended SIGNOFF PASS as a release with nothing open.
 
 Open:
