@@ -228,11 +228,7 @@ When the top times the eight instances flat, from the netlist and the SPEF, the 
 Reset and the start of a swath
 ------------------------------
 
-``rst_n`` is synchronous and active low, and the clock must run while it is low. Each instance can be reset alone. The behaviour is given in the Mariner-TRR interface note (section Reset at the ports) and the contract in the Mariner-TRR specification (section Reset of the block). In short:
-
-- From the edge after ``rst_n`` is sampled low until the reset has reached every control register, ``s_ref_tready``, ``traj_ready`` and ``m_ref_tvalid`` are low, and any transfer that completes in that time is dropped. Neighbours may keep their valid high through a reset.
-- After a reset the block drops pixel packets until it has taken a whole configuration packet. The renderer must send a configuration packet before the lines it wants rendered, because the configuration is back at its reset values.
-- The line after that packet is line 0 of a new swath. The trajectory source must restart with the record of that line, because neither stream carries a line number and the block cannot check the pairing.
+``rst_n`` is synchronous and active low, and the clock must run while it is low. Each instance can be reset alone. From the edge after ``rst_n`` is sampled low until the reset has reached every control register, ``s_ref_tready``, ``traj_ready`` and ``m_ref_tvalid`` are low, and any transfer that completes in that time is dropped. A neighbour may keep its valid high through that time. What the renderer and the trajectory source must send once the readies return is the contract in the Mariner-TRR specification (section Reset of the block), and the behaviour at the ports is given in the Mariner-TRR interface note (section Reset at the ports).
 
 Scan
 ----

@@ -101,7 +101,7 @@ The trajectory port holds one record. A record that arrives while the previous r
 Reset at the ports
 ------------------
 
-``rst_n`` is sampled at every rising edge. From the edge after it is sampled low until the reset has reached every control register, ``s_ref_tready``, ``traj_ready`` and ``m_ref_tvalid`` are low. Every transfer that completes before then is dropped, so a neighbour may keep its valid high through the reset without harm. The neighbours' obligations after a reset of the block alone are given in the specification (section Reset of the block): the renderer sends a configuration packet before the lines it wants rendered, and the trajectory source restarts with the record of the first line after that packet.
+``rst_n`` is sampled at every rising edge. From the edge after it is sampled low until the reset has reached every control register, ``s_ref_tready``, ``traj_ready`` and ``m_ref_tvalid`` are low. Every transfer that completes before then is dropped, and a neighbour may keep its valid high through that time. What the neighbours must send once the readies return is the contract in the specification (section Reset of the block).
 
 Where requests meet
 -------------------

@@ -14,7 +14,7 @@ Normal operation
 
 A swath starts with a configuration packet on the reference input. Then the renderer sends lines of 512 pixels, and the trajectory source sends one record for each line. We number the lines of a swath from 0, and call that number the swath's line number. While input line n streams in, output line n - 3 leaves on the east, so the first three input lines of a swath give no output. The swath ends with three more lines, each a copy of its last line, and three more records, so that a swath of N lines gives exactly N output lines. Lines before line 0 are taken as copies of line 0, and the three closing copies give the bottom edge the same replication.
 
-With neighbours that never leave a gap inside a line, the block takes one line every 272 cycles. This rate is set by kernel synthesis and does not depend on ``ZONES``.
+With neighbours that never leave a gap inside a line, the block takes one line every 272 cycles. This rate is set by kernel synthesis and does not depend on ``ZONES``. A configuration packet of up to 14 commands between two lines costs no cycle, and each further command costs one, because the ingress takes one command a cycle.
 
 Streams and formats
 -------------------
@@ -258,7 +258,7 @@ Reset of the block
 - The first beat accepted after reset starts a packet. Pixel packets are dropped until a configuration packet has been accepted whole, so a reset in mid-line drops the rest of that line and the lines after it. Dropped packets are not lines, so they take no record, set no status bit and do not count in LINE_COUNT.
 - The line after that configuration packet is line 0 of a new swath, its LINE_COUNT is 0, and the first record accepted after reset is its record.
 
-This is the contract with the neighbours. After a reset of the block alone, the renderer must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values, and the trajectory source restarts with the record of the first line after that packet. Neither stream carries a line number, so the block cannot check this. System software can check it by comparing LINE_COUNT with the trajectory source's own count of records.
+This is the contract with the neighbours. After a reset of the block alone, once the readies return, the renderer must start a new packet, because the rest of a packet cut by the reset is taken as a packet of its own, of the kind that its first beat's TUSER gives. It must send a configuration packet before the lines that it wants rendered, because the configuration is back at its reset values. The trajectory source must offer the record of the first line after that packet, because the first record accepted after the reset is taken as that line's. Neither stream carries a line number, so the block cannot check this. System software can check it by comparing LINE_COUNT with the trajectory source's own count of records.
 
 The reset values of the active configuration copies reach no port, because every use of them follows a line start that reloads them from the shadow copies, and every readback is answered after that line start. Only a scan unload after the reset shows them.
 
@@ -305,7 +305,7 @@ A line starts only when the ingress reports line ready. Between lines nothing ta
    * - Idle renderer cycles inside a line without a stall
      - 4
 
-With a gapless renderer the skid fills to 8 while the kernel job finishes (phases 256 to 271) and settles at a ``held`` of 7 after the first pop of the next line, one below the depth because the ready is registered. A skid of 3 would settle at the reserve and halve the rate. With 8 entries the first four idle cycles inside a line lower ``held`` to 3 without a stall. The fifth starts a stall of three cycles, after which ``held`` is 5 again, so the next two idle cycles of that line are free. Each idle cycle beyond the first four therefore costs about one cycle, because the freeze also holds kernel synthesis. The 272-cycle rate is measured with gapless neighbours, and the paced run records its own figure.
+With a gapless renderer the skid fills to 8 while the kernel job finishes (phases 256 to 271) and settles at a ``held`` of 7 after the first pop of the next line, one below the depth because the ready is registered. A skid of 3 would settle at the reserve and halve the rate. With 8 entries the first four idle cycles inside a line lower ``held`` to 3 without a stall. The fifth starts a stall of three cycles, after which ``held`` is 5 again, so the next two idle cycles of that line are free. Because the freeze also holds kernel synthesis, lines with k idle cycles each, k > 4, take at most 272 + k - 2 cycles a line on average. With k above 16 one line can take up to k - 16 cycles more, because idle cycles among the first beats of the next line also hold back its start. The 272-cycle rate is measured with gapless neighbours, and the paced run records its own figure.
 
 Egress
 ~~~~~~
@@ -385,8 +385,10 @@ We number the edges from the first rising edge that samples ``rst_n`` low (edge 
      - take their reset values at edges 3 to r + 2
    * - Advance copies
      - forced high after edges 1 to r + 2
-   * - ``s_ref_tready``, ``traj_ready``
+   * - ``s_ref_tready``
      - low after edges 1 to r + 1, computed again from edge r + 2
+   * - ``traj_ready``
+     - low after edges 1 to r + 1, computed again from edge r + 2. After a one-cycle pulse that finds a record held, or takes one at edge 0 or 1, it is low after edge 3 as well, so the first record is taken at edge 5 at the earliest
    * - ``m_ref_tvalid``
      - low after edge 1 until a new output beat is ready
 

@@ -194,7 +194,7 @@ Four-state and scan shift simulations
 
 ``make xcheck`` runs ``tb/mariner_trr_xcheck_tb.sv`` in Icarus with every register starting unknown and a behavioural stand-in for the kit's clock gate written under ``build/``. It checks that no control output is unknown from edge r + 3 on and that ``m_ref_tdata`` has no unknown bit while ``m_ref_tvalid`` is high (DR-15), and compares every output beat, pixel or readback, with the model. The first part sends the workload case's configuration, first ten lines and records after a four-cycle reset. All 1,792 beats of the seven output lines match, and the reset edges agree with the specification's table. The second part sends the ``readback`` case. Its first segment reads every readable register back in the first three gaps after power-up, LINE_COUNT in the first packet, then writes every writable register, writes an unknown address and asks for five readbacks in one gap. A reset of three cycles after beat 100 of its last line cuts it, and the second segment reads every register back again. Of its 2,080 expected beats, 1,905 are compared (1,873 pixel and 32 readback), and the 175 beats that the reset drops are the ones the specification allows to be lost. ``make xcheck-damaged`` shows the run failing on a copy without the zero-forcing of unwritten line buffers (768 beats of lines 0 to 2 carry unknown data), on a copy whose output slice has lost its reset, and on a copy whose line count has lost its reset, where the first LINE_COUNT readback is ``85xxxxxx``. The last damage is also the sign-off fault ``xcheck_line_count_without_reset``, which runs at a release.
 
-``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (in release 1.0, chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted, and in releases 1.1 and 1.2 five chains of 643, inverted, and three of 642, not inverted). It then unloads the configuration registers after a functional reset. The 216 flops that ``tests/cases/scan_reset_values.txt`` names (shadow and active copies of LINE_PITCH, the clamps and the zone offsets, the sticky and the active STATUS, and LINE_COUNT) are loaded with the complement of their reset values, the load is read back, ``rst_n`` is held low for eight cycles with ``scan_en`` low, and the chains are unloaded and compared with the specification's reset values. A table entry that matches no flop fails the run. The simulation takes about 11 minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped, on a description with the wrong polarity, and on a netlist whose active copies' gate has lost the reset term of its enable (an AND with the inverted reset inserted before the gate's enable pin), where exactly the 48 flops of that group keep their loaded values. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
+``make scan-sim`` writes a netlist of the final database (of the placed one before the back-end stages existed), shifts a pseudo-random pattern through each of the eight chains at 10 ns with ``scan_en`` high, and checks every chain's length and polarity against the chain description that placement writes (in release 1.0, chains 0 to 4 of 640 flops, not inverted, chains 5 to 7 of 639, inverted, in release 1.1 five chains of 643, inverted, and three of 642, not inverted, and in release 1.2 chains 0 to 2 of 643, inverted, and chains 3 to 7 of 642, not inverted). It then unloads the configuration registers after a functional reset. The 216 flops that ``tests/cases/scan_reset_values.txt`` names (shadow and active copies of LINE_PITCH, the clamps and the zone offsets, the sticky and the active STATUS, and LINE_COUNT) are loaded with the complement of their reset values, the load is read back, ``rst_n`` is held low for eight cycles with ``scan_en`` low, and the chains are unloaded and compared with the specification's reset values. A table entry that matches no flop fails the run. The simulation takes about 11 minutes. ``make scan-sim-damaged`` shows it failing on a netlist with two scan inputs swapped, on a description with the wrong polarity, and on a netlist whose active copies' gate has lost the reset term of its enable (an AND with the inverted reset inserted before the gate's enable pin), where exactly the 48 flops of that group keep their loaded values. The check is functional, with zero delays and the kit's RVT models standing in for every flavour, so shift timing is left to the sign-off tool's ``shift`` mode.
 
 Release 1.0
 -----------
