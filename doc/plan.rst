@@ -388,7 +388,7 @@ We number the edges from the first rising edge that samples ``rst_n`` low (edge 
    * - ``s_ref_tready``
      - low after edges 1 to r + 1, computed again from edge r + 2
    * - ``traj_ready``
-     - low after edges 1 to r + 1, computed again from edge r + 2. After a one-cycle pulse that finds a record held, or takes one at edge 0 or 1, it is low after edge 3 as well, so the first record is taken at edge 5 at the earliest
+     - low after edges 1 to r + 1, computed again from edge r + 2. After a one-cycle pulse it is low after edge 3 as well if the holding register still holds a record then, that is, a record held at the pulse or taken at edge 0 or 1 that no line start has emptied at edge 3 or before. The first record is then taken at edge 5 at the earliest
    * - ``m_ref_tvalid``
      - low after edge 1 until a new output beat is ready
 
