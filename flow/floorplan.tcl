@@ -145,11 +145,22 @@ set middle_y [expr {$die_height / 2}]
 set horizontal [dict get $pin_layers horizontal]
 set vertical [dict get $pin_layers vertical]
 # The location is the pin's centre, so it goes half a pin length up to keep the pin inside the die.
-set south_pin {0.048 0.4}
+# Each pin is one track wide and lies on the vertical layer's track nearest its place: the kit bars an M5
+# width that is an even multiple of its 24 nm minimum (rule M5.W.3) or spans two tracks (M5.W.4).
+set south_pin [list [expr {[[[ord::get_db_tech] findLayer $vertical] getWidth] / double($dbu)}] 0.4]
 set south_y [expr {[lindex $south_pin 1] / 2}]
-place_pin -pin_name clk -layer $vertical -location [list $middle_x $south_y] -pin_size $south_pin
-place_pin -pin_name rst_n -layer $vertical -location [list [expr {$middle_x - 2}] $south_y] -pin_size $south_pin
-place_pin -pin_name scan_en -layer $vertical -location [list [expr {$middle_x + 2}] $south_y] -pin_size $south_pin
+proc nearest_track {layer x} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set best {}
+    foreach track [$grid getGridX] {
+        if {$best eq {} || abs($track - [to_dbu $x]) < abs($best - [to_dbu $x])} { set best $track }
+    }
+    return [expr {$best / double($::dbu)}]
+}
+foreach {pin offset} {clk 0 rst_n -2 scan_en 2} {
+    set x [nearest_track $vertical [expr {$middle_x + $offset}]]
+    place_pin -pin_name $pin -layer $vertical -location [list $x $south_y] -pin_size $south_pin
+}
 set_io_pin_constraint -pin_names {scan_in[*] scan_out[*]} \
     -region bottom:[expr {$middle_x - 14}]-[expr {$middle_x + 14}]
 set_io_pin_constraint -pin_names {s_ref_tvalid s_ref_tlast s_ref_tuser s_ref_tdata[*] s_ref_tready} \
