@@ -50,7 +50,7 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 # BACK-END STAGES
 CTS_HASH := $(shell { echo $(PLACE_HASH); $(call settings,CTS); cat flow/corners.tcl flow/cts.tcl flow/report.tcl constraints/shift.sdc; } | $(digest))
 GLOBAL_ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call settings,ROUTING); cat flow/global_route.tcl flow/keepout.tcl; } | $(digest))
-ROUTE_HASH := $(shell { echo $(GLOBAL_ROUTE_HASH); $(call settings,ROUTING); cat flow/detail_route.tcl; } | $(digest))
+ROUTE_HASH := $(shell { echo $(GLOBAL_ROUTE_HASH); $(call settings,ROUTING); $(call settings,ROUTER); cat flow/detail_route.tcl flow/short_edges.tcl; } | $(digest))
 # ECO=skip passes the routed database on unchanged, for a sign-off of the routing stage's result when the
 # ECO stage cannot finish; its hash differs, so a later build with the ECO redoes every stage after it.
 ECO ?= run
@@ -215,6 +215,42 @@ check-keepout-gds-damaged: | $(GDS_STAMP)
 	        || { echo "damage keepout: the check failed for another reason"; exit 1; }; \
 	    echo "damage keepout: caught"
 
+# SPACING AT SHORT EDGES
+# The kit's rules S.1 to S.5 on M1 to M3 (signoff/decks/short_edges.drc) measured on the whole streamed
+# layout; the sign-off's drc check runs the same deck. The case layout of tests/cases/short_edges.py must
+# give exactly the markers that tests/cases/short_edges.expected lists, and the damaged copy of the
+# layout has one M2 tip 22 nm from a side, at the keep-out's centre, and must fail on M2.S.2 alone.
+SHORT_EDGES_DECK := signoff/decks/short_edges.drc
+SHORT_EDGES_DIR := $(FLOW_DIR)/short_edges
+short_edges = rm -f $(3); klayout -b -r $(SHORT_EDGES_DECK) -rd input=$(abspath $(1)) -rd top_cell=$(2) -rd report=$(abspath $(3)) > $(3).log 2>&1 \
+    || { tail -20 $(3).log; exit 1; }
+.PHONY: check-short-edges check-short-edges-cases check-short-edges-damaged
+check-short-edges: | $(GDS_STAMP)
+	@mkdir -p $(SHORT_EDGES_DIR)
+	@$(call short_edges,$(FLOW_DIR)/6_final.gds,$(call kit_value,set design),$(SHORT_EDGES_DIR)/final.lyrdb)
+	python3 scripts/drc_markers.py $(SHORT_EDGES_DIR)/final.lyrdb
+
+check-short-edges-cases:
+	@mkdir -p $(SHORT_EDGES_DIR)
+	$(PYTHON_EXE) tests/cases/short_edges.py $(SHORT_EDGES_DIR)/cases.gds
+	@$(call short_edges,$(SHORT_EDGES_DIR)/cases.gds,short_edges,$(SHORT_EDGES_DIR)/cases.lyrdb)
+	python3 scripts/drc_markers.py $(SHORT_EDGES_DIR)/cases.lyrdb --expect tests/cases/short_edges.expected
+
+check-short-edges-damaged: | $(GDS_STAMP)
+	@mkdir -p $(DAMAGE_DIR) $(SHORT_EDGES_DIR)
+	@set -- $(KEEPOUT_ARGS); \
+	    $(PYTHON_EXE) scripts/damage_gds.py $(FLOW_DIR)/6_final.gds $$1 $$(awk "BEGIN { print $$2 * $$5 }") $$(awk "BEGIN { print $$3 * $$6 }") \
+	        $(DAMAGE_DIR)/short_edges.gds short_edge > $(DAMAGE_DIR)/short_edges.log 2>&1 || { cat $(DAMAGE_DIR)/short_edges.log; exit 1; }
+	@$(call short_edges,$(DAMAGE_DIR)/short_edges.gds,$(call kit_value,set design),$(SHORT_EDGES_DIR)/damaged.lyrdb)
+	@python3 scripts/drc_markers.py $(SHORT_EDGES_DIR)/damaged.lyrdb > $(DAMAGE_DIR)/short_edges.check 2>&1; \
+	    status=$$?; \
+	    grep -E '^(M2.S.2|DRC MARKERS)' $(DAMAGE_DIR)/short_edges.check; \
+	    if [ $$status -eq 0 ]; then echo "damage short edges: the check passed a damaged GDS"; exit 1; fi; \
+	    grep -q '^M2.S.2: 1, first at' $(DAMAGE_DIR)/short_edges.check \
+	        && grep -q '^DRC MARKERS FAIL 1 of' $(DAMAGE_DIR)/short_edges.check \
+	        || { echo "damage short edges: the check failed for another reason"; exit 1; }; \
+	    echo "damage short edges: caught"
+
 # LAYOUT PICTURE
 # Two pictures of the finished database: the routing with macros and keep-out (runs/layout.png is a copy
 # of it for the recorded run), and the cells coloured by unit.
@@ -267,7 +303,7 @@ macro-libs:
 early: macro-libs | $(PLACE_STAMP)
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-ci: vectors macro-libs xcheck bench place check-floorplan check-floorplan-damaged early
+ci: vectors macro-libs xcheck bench check-short-edges-cases place check-floorplan check-floorplan-damaged early
 
 # OWN CHECKS
 .PHONY: xcheck scan-sim own-checks-damaged xcheck-damaged scan-sim-damaged
@@ -486,6 +522,7 @@ check-keepout-tracks-damaged: | $(FINISH_STAMP)
 	    echo "damage track: caught"
 
 OWN_CHECKS += check-hold-cells check-keepout-tracks check-hold-cells-damaged check-keepout-tracks-damaged
+OWN_CHECKS += check-short-edges-cases check-short-edges check-short-edges-damaged
 # POWER AND CLOCK BREAKDOWN
 # A finished database and its sign-off run, broken down for the before-and-after tables of a release:
 # power by group, register clock pins, the clock tree at SS and FF, and hold cells by the path they sit on.

@@ -46,6 +46,16 @@ reason = "scan chains are stitched in placement; the RTL declares the ports and 
 [frozen]
 start = "signoff/release_1_1/mariner_trr_frozen.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# Release 1.3 narrows the three south pins from 48 to 24 nm, one M5 track, on the track nearest each
+# pin's former centre (clk 81.564, rst_n 79.548, scan_en 83.532 um): the kit bars an M5 width that is an
+# even multiple of its minimum (rule M5.W.3). Their layer, edge, length and order are release 1.1's.
+except = ["clk", "rst_n", "scan_en"]
+reason = "release 1.1's south pins clk, rst_n and scan_en are 48 nm wide on M5, which breaks the kit's rule M5.W.3; release 1.3 makes them 24 nm wide on the nearest M5 track"
+
+# The kit's deck leaves out spacing at short edges on M1 to M3 (rules S.1 to S.5); this deck measures
+# it, on the whole layout (make check-short-edges runs it too).
+[decks]
+own = ["signoff/decks/short_edges.drc"]
 
 # The block's own power on the workload, at most 90% of release 1.1's 17.55 mW.
 [[goal]]
@@ -118,6 +128,15 @@ build = "$PYTHON_EXE scripts/damage_gds.py build/flow/6_final.gds mariner_trr 65
 command = "make check-keepout-gds"
 says = "M3: 1 shapes in the keep-out"
 needs = ["build/flow/6_final.gds"]
+
+[[fault]]
+name = "gds_short_edge_gap"
+# An M2 tip 22 nm from an M2 side at the keep-out's centre (40% of 163.1 um and 55% of 116.5 um).
+build = "$PYTHON_EXE scripts/damage_gds.py build/flow/6_final.gds mariner_trr 65.24 64.075 build/flow/6_final.gds short_edge"
+command = "make check-short-edges"
+says = "M2.S.2: 1, first at"
+needs = ["build/flow/6_final.gds"]
+release = true
 
 [[fault]]
 name = "hold_under_margin"
