@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/keepout.tcl
+source [file dirname [info script]]/short_edges.tcl
 
 # DESIGN
 # The global route's guides are kept in its checkpoint, so the detailed router starts from them.
@@ -15,7 +16,8 @@ foreach {key value} [read_figures $report_dir/route_global_figures.txt] {
 
 # DETAILED ROUTE
 set drc_file $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+cover_via_pads
+detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1 {*}$via_in_pin_args
 set markers 0
 if {[file exists $drc_file]} {
     set handle [open $drc_file]
@@ -26,6 +28,7 @@ if {[file exists $drc_file]} {
 set open_nets [unrouted_nets]
 if {$open_nets} { error "$open_nets signal nets have no wires after detailed route" }
 uncover_keepout
+uncover_via_pads
 # Detailed routing takes most of the stage, so its result is kept before anything else can stop the run.
 write_db $flow_dir/5_2_detailed.odb
 

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/keepout.tcl
+source [file dirname [info script]]/short_edges.tcl
 
 # DESIGN
 # The parasitics come before the constraints, because the port budgets count from the mean clock
@@ -154,7 +155,8 @@ puts "nets without their routing rule: $clock_rules"
 # A rerouted block can stop with DRT-1231 on a pin that has no access point on an untouched net,
 # so those nets lose their wires too and the router runs once more.
 set drc_file $report_dir/eco_drc.rpt
-set route_args [list -output_drc $drc_file -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $drc_file -droute_end_iter 64 -verbose 1 {*}$via_in_pin_args]
+cover_via_pads
 if {$touched} {
     if {[catch { tee -variable route_log [list detailed_route {*}$route_args] } message]} {
         if {![info exists route_log]} { set route_log "" }
@@ -185,6 +187,7 @@ if {$touched && [file exists $drc_file]} {
 set open_nets [unrouted_nets]
 if {$open_nets} { error "$open_nets signal nets have no wires after the ECO route" }
 uncover_keepout
+uncover_via_pads
 
 # FILL
 filler_placement $filler_masters

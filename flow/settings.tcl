@@ -100,6 +100,13 @@ set hold_margin 12                               ;# ps
 # has its own implant layer, and a gap beside RVT cells takes RVT fill (DPL-0050 with LVT fill alone).
 set filler_masters [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
+# ROUTER
+# Spacing at short edges on M1 to M3 (flow/short_edges.tcl): V1 pads inside the cells' M1 pins, and the
+# grid's M3 via pads kept 25 nm from signal wires while routing.
+set via_in_pin_layer M1
+set via_pad_layer M3
+set short_edge_spacing 0.025                     ;# um, rule S.2 of the kit's M1 to M3 rules
+
 # ECO
 set hold_buffer BUFx2_ASAP7_75t_R
 # Hold is repaired again on the extracted parasitics, 2 ps above the block's sign-off margin for the
