@@ -2,8 +2,10 @@
 """Writes the test layout for the short-edge spacing deck (signoff/decks/short_edges.drc).
 
 Generated input: the GDS is written at test time and not committed. Each case is a pair of boxes on M1,
-M2 and M3 alike, one case a column, and tests/cases/short_edges.expected lists the markers the deck must
-give for each rule: one for every case that breaks a rule, none for the cases that sit at the rule.
+M2 and M3 alike (and on M5 and M7 for the tips on adjacent tracks), one case a column, and
+tests/cases/short_edges.expected lists the markers the deck must give for each rule: one for every case
+that breaks a rule (two for the tips on adjacent tracks, whose markers are the two tips), none for the
+cases that sit at the rule.
 
     $PYTHON_EXE tests/cases/short_edges.py OUT.gds
 """
@@ -36,6 +38,18 @@ CASES = [
     ("inside", [(0, 0, 30, 20)], None),
 ]
 
+# Vertical wires on M5 (24 nm on a 48 nm pitch) and M7 (32 nm on 64 nm): tips on adjacent tracks
+VERTICAL = {"M5": (50, 24, 48), "M7": (70, 32, 64)}
+VERTICAL_CASES = [
+    # S.3: the top tip of one wire 30 nm below the bottom tip of a wire on the next track (two
+    # markers, one a tip), and 40 nm below it
+    ("adjacent_tips_30", lambda w, p: [(0, 0, w, 200), (p, 230, p + w, 400)], "S.3"),
+    ("adjacent_tips_40", lambda w, p: [(0, 0, w, 200), (p, 240, p + w, 400)], None),
+    # two tracks apart, and on one track (the kit's S.2): not this rule
+    ("two_tracks_30", lambda w, p: [(0, 0, w, 200), (2 * p, 230, 2 * p + w, 400)], None),
+    ("same_track_30", lambda w, p: [(0, 0, w, 200), (0, 230, w, 400)], None),
+]
+
 PITCH = 1000  # nm between cases
 
 
@@ -48,6 +62,12 @@ def main(out):
         for column, (_, boxes, _) in enumerate(CASES):
             x0, y0 = column * PITCH, row * PITCH
             for (a, b, c, d) in boxes:
+                top.shapes(layer).insert(db.Box(x0 + a, y0 + b, x0 + c, y0 + d))
+    for row, (name, (number, width, pitch)) in enumerate(VERTICAL.items(), start=len(LAYERS)):
+        layer = layout.layer(number, 0)
+        for column, (_, boxes, _) in enumerate(VERTICAL_CASES):
+            x0, y0 = column * PITCH, row * PITCH
+            for (a, b, c, d) in boxes(width, pitch):
                 top.shapes(layer).insert(db.Box(x0 + a, y0 + b, x0 + c, y0 + d))
     layout.write(out)
 
