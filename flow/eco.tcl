@@ -73,10 +73,38 @@ foreach bterm [$block getBTerms] {
 set port_buffers [buffer_ports $port_buffer [clock_ports]]
 puts "port buffers added: $port_buffers"
 
+proc buffer_hold_leftovers {} {
+    set added 0
+    for {set round 0} {$round < $::hold_rounds} {incr round} {
+        tee -quiet -variable text [list report_checks -path_delay min -scenes fast -slack_max $::eco_hold_margin \
+            -group_path_count 1000 -format end]
+        set pins {}
+        foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \(} $text] {
+            if {$slack < $::eco_hold_margin} { lappend pins [sta::find_pin $name] }
+        }
+        if {![llength $pins]} break
+        foreach pin $pins {
+            insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name hold_leftover -net_name hold_leftover
+            incr added
+        }
+    }
+    return $added
+}
+
 # REPAIR
 cover_keepout
 remove_fillers
 global_route -start_incremental
+
+# HOLD ON THE EXTRACTED WIRES
+# The repair below judges hold on estimated wires once it has changed a net, and it can take an
+# endpoint that the extracted wires put inside the margin for one outside it: in run H1 an SRAM
+# address pin at 3.7 ps before the ECO (3.2 ps after) got no buffer. While the routed parasitics
+# are still the ones read, each endpoint inside the margin gets a buffer at its pin first. The
+# incremental global route has started, so the nets that this splits get guides.
+set extracted_hold_buffers [buffer_hold_leftovers]
+puts "hold buffers on the extracted wires: $extracted_hold_buffers"
+
 free_scan_enable
 repair_design
 hold_scan_enable
@@ -91,20 +119,7 @@ hold_scan_enable
 # repair_timing -hold gives up on a few endpoints (RSZ-0064), chiefly port registers clocked
 # 40 ps after the mean arrival that the port budgets count from. Each endpoint still inside the
 # margin gets one more RVT buffer at its data pin in every round.
-set leftover_buffers 0
-for {set round 0} {$round < $hold_rounds} {incr round} {
-    tee -quiet -variable text [list report_checks -path_delay min -scenes fast -slack_max $eco_hold_margin \
-        -group_path_count 1000 -format end]
-    set pins {}
-    foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \(} $text] {
-        if {$slack < $eco_hold_margin} { lappend pins [sta::find_pin $name] }
-    }
-    if {![llength $pins]} break
-    foreach pin $pins {
-        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name hold_leftover -net_name hold_leftover
-        incr leftover_buffers
-    }
-}
+set leftover_buffers [buffer_hold_leftovers]
 # Cells that the repair left as they were stay where they are routed: only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
@@ -206,6 +221,7 @@ dict set figures eco_added_cells [expr {[dict get $figures cells] - $cells_befor
 dict set figures router_drc_markers $markers
 dict set figures hold_buffers [count_cells {^hold\d+$}]
 dict set figures hold_leftover_buffers $leftover_buffers
+dict set figures hold_extracted_buffers $extracted_hold_buffers
 dict set figures port_buffers $port_buffers
 dict set figures electrical_violations_before $before_electrical
 dict set figures electrical_violations [report_electrical $report_dir/eco_electrical.txt]
