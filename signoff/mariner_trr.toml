@@ -76,26 +76,26 @@ max = 1.01
 figure = "cell_area_um2"
 max = 7264.6
 
-# Hand-off views committed in views/1.2 against those that make views has just built.
+# Hand-off views committed in views/1.3 against those that make views has just built.
 [[rebuilt]]
-committed = "views/1.2/mariner_trr.lef"
+committed = "views/1.3/mariner_trr.lef"
 built = "build/flow/views/mariner_trr.lef"
 
 # The timing views have one entry a mode, so that a mode missing from views/ is noticed.
 [[rebuilt]]
-committed = "views/1.2/mariner_trr_func_*.lib"
+committed = "views/1.3/mariner_trr_func_*.lib"
 built = "build/flow/views/mariner_trr_func_*.lib"
 
 [[rebuilt]]
-committed = "views/1.2/mariner_trr_shift_*.lib"
+committed = "views/1.3/mariner_trr_shift_*.lib"
 built = "build/flow/views/mariner_trr_shift_*.lib"
 
 [[rebuilt]]
-committed = "views/1.2/mariner_trr_*.sdc"
+committed = "views/1.3/mariner_trr_*.sdc"
 built = "build/flow/views/mariner_trr_*.sdc"
 
 [[rebuilt]]
-committed = "views/1.2/mariner_trr.scan"
+committed = "views/1.3/mariner_trr.scan"
 built = "build/flow/views/mariner_trr.scan"
 
 # Faults for the project's own checks: each damages a copy and the check must fail on it.
