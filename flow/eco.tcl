@@ -84,7 +84,7 @@ proc buffer_hold_leftovers {} {
         }
         if {![llength $pins]} break
         foreach pin $pins {
-            insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name hold_leftover -net_name hold_leftover
+            insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name hold_leftover -net_name hold_leftover_net
             incr added
         }
     }
