@@ -5,7 +5,7 @@ Mariner-TRR renders the reference image that one 512-pixel sensor tap sees throu
 
 The block is one flat ASAP7 level, ``mariner_trr``, on one clock, ``clk``, at 1.125 GHz (888 ps), closed at SS, 0.63 V, 100 C. It holds eight SRAM macros. The number of column zones is the parameter ``ZONES`` (2 to 8), set to 3 because that brings the placed block nearest to 50,000 cells (50,915 placed cells in run P7). The reference model in ``model/`` follows this document at every rounding, and the testbench compares the RTL with it beat for beat.
 
-This document describes release 1.2, a new implementation of release 1.1 from synthesis that uses less power and area (section Release 1.2). Release 1.2 has the function of release 1.1. Releases are named by commit. Release 1.1 is commit a4ca591 and added the LINE_COUNT register to release 1.0 (commit 51ed9f6), which has the same function without it (section Release 1.1).
+This document describes release 1.3, release 1.2 laid out again with south pins and routing that keep the kit's rules (section Release 1.3). Releases 1.3 and 1.2 have the function of release 1.1. Releases are named by commit. Release 1.2 is commit 2980bd3, a new implementation of release 1.1 from synthesis that uses less power and area (section Release 1.2). Release 1.1 is commit a4ca591 and added the LINE_COUNT register to release 1.0 (commit 51ed9f6), which has the same function without it (section Release 1.1).
 
 Throughout this document, ``floor`` rounds towards minus infinity, ``>>>`` is an arithmetic shift, and ``signed24(x)`` takes the 24-bit value ``x mod 2^24`` as a two's complement number.
 
@@ -483,7 +483,7 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk`` at the middle, the others within 14 um of it
 
-Signal pins are on M4 (horizontal) and M5 (vertical). Signals route on M1 to M7.
+Signal pins are on M4 (horizontal) and M5 (vertical), each one routing track wide (24 nm) and on a track, because the kit bars an M4 or M5 width that is an even multiple of the minimum or spans two tracks (rules M4.W.3, M4.W.4, M5.W.3 and M5.W.4). Signals route on M1 to M7.
 
 Power grid
 ~~~~~~~~~~
@@ -629,3 +629,15 @@ Levers taken, each measured before it was chosen:
 Downsizing was not taken. ``repair_timing -recover_power`` at the clock tree stage saved about 0.05 mW of estimated power and took setup TNS from -168 ps to -8,606 ps (run C2).
 
 The first pass (run G1) met every target of the table above. Its figures are in the README and the run record.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again so that the layout keeps rules of the kit that the sign-off's deck does not show. It has release 1.2's RTL, constraints, synthesis, placement and clock tree settings, and it is built from synthesis by the same flow with three changes:
+
+- The south pins ``clk``, ``rst_n`` and ``scan_en`` were 48 nm wide on M5, an even multiple of the layer's 24 nm minimum width, which rule M5.W.3 bars. Each is now 24 nm wide and 0.4 um long, on the M5 track nearest its former centre: ``clk`` at x 81.564 um, ``rst_n`` at 79.548 um and ``scan_en`` at 83.532 um. Their layer, edge, length and order stay.
+- On M1 to M3 the kit asks 25 nm between an edge of at most 36 nm and a longer edge (rule S.2), and more between two short edges (S.3 to S.5), while the technology LEF holds the router to 18 nm beside a side. The detailed router takes only access points whose V1 pad lies inside the cell's M1 pin, and it keeps signal wires 25 nm from the short sides of the grid's M3 via pads, which are obstructions while it routes.
+- The ECO stage buffers each hold endpoint inside its margin on the routed parasitics before its repair, which judges touched nets on estimated wires.
+
+The block keeps release 1.1's function, register map, ports, outline, macros and their places, clock, modes and port budgets, and release 1.2's targets (section Release 1.2) hold as they are. Two more targets are added: the kit's deck finds nothing, and a deck of the project's own (the verification notes, section Layout checks) finds no spacing at short edges under the kit's values on M1 to M3 (rules S.1 to S.5) and no line ends on adjacent M5 or M7 tracks closer than 40 nm (rule S.3), on the whole layout. What cannot be met is listed as an open item with its figure.
+

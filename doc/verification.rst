@@ -189,6 +189,21 @@ The project's own checks
 - The sign-off configuration has a fault for each damaged copy above (``[[fault]]``, the hold-cell and reserved-track faults among them), made by the same damage scripts (``scripts/damage_floorplan.tcl``, ``scripts/damage_gds.py``, ``scripts/scan_shift_damage.tcl``, ``scripts/damage_file.sh`` and two patches in ``tests/cases/faults/``). The four-state, scan and final-wire faults run at a release only, because each takes minutes.
 - The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
 
+Layout checks
+-------------
+
+The sign-off's ``drc`` check runs the kit's deck on a sample of the die's 10 um windows (41 of 204) and fails on each rule that stock blocks do not break. Two kinds of fault pass it:
+
+- A fault outside the sampled windows. Release 1.2's south pins were 48 nm wide on M5 and broke rule M5.W.3; only a draw with ``--seed 5`` puts a window on them.
+- Spacing at short edges. On a layout made to break each rule (``tests/cases/short_edges.py``), the kit's deck reports none of the M1 to M3 spacing rules S.1 to S.5 and none of the tips on adjacent M5 and M7 tracks (S.3): its filters drop every M1 to M3 gap whose marker touches an edge of another length class, and it widens M5 and M7 shapes along the wires, where M4 and M6 are rightly widened across them.
+
+``signoff/decks/short_edges.drc`` measures the second kind. It classes each pair of facing edges on M1 to M3 by length, as the design rule manual's Table 3.12.1 does (over 36 nm, 24 to 36 nm, under 24 nm), and measures the spacing each class pair asks. On M5 and M7 it widens each shape across its tracks by one pitch and measures 40 nm between tips on adjacent tracks. The rule for line ends on adjacent tracks with a parallel run (S.4) is not measured. The deck runs in the sign-off's ``drc`` check as an own deck (items ``own/short_edges/RULE``) and on the whole layout by ``make check-short-edges``, and ``scripts/drc_markers.py`` counts its markers by rule.
+
+- ``make check-short-edges-cases`` (CI): the case layout must give exactly the 22 markers of ``tests/cases/short_edges.expected``, with none at the cases that sit at a rule or that another rule covers. A changed count in the expected list made it fail.
+- ``make check-short-edges-damaged`` and the fault ``gds_short_edge_gap``: an M2 tip 22 nm from an M2 side at the keep-out's centre must fail on ``M2.S.2`` alone.
+
+On the flow's stock gcd block the deck found 121 markers (84 M1.S.2, 19 M1.S.4, 10 M1.S.5, 8 M3.S.2), and 1 after the routing changes of release 1.3 (specification, section Release 1.3). On release 1.3 (run H1) it finds 83 markers of M1.S.2 and none of the other 16 rules. Each is a V1 pad that the router puts on the M2 track along the edge of the top or bottom bar of a C-shaped output pin (AND4x1, AND5x1 and OR5x1 in each Vt, and the clock gate's GCLK): the pad sticks 11 nm into the pin's notch and leaves a bar edge of 25 to 29 nm that faces the cell's own shape 18 nm away. They are listed in ``signoff/pending``.
+
 Four-state and scan shift simulations
 -------------------------------------
 
@@ -334,6 +349,7 @@ Not run
 -------
 
 - The five slow faults (four-state run, scan shift, final wire) outside a release. The release run covers them.
-- DRC on every window of the die (the command's deck ran on 41 of 204), LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
+- The kit's deck on every window of the die. The sign-off runs it on 41 of 204 windows. A run of the flow's deck on the whole of run H1's layout before its second ECO was stopped unfinished after more than an hour, so no full-die result exists. The own deck for spacing at short edges runs on the whole layout.
+- LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
 - ``make signoff`` of commit 09969b6 or later as one command. Its checks ran on run G3's build in runs G4 and G5, but not inside one ``make signoff``.

@@ -6,7 +6,7 @@ Mariner-TRR is the trajectory-synchronized TDI reference renderer of one sensor 
 
 *Layout of release 1.2 (run G1), drawn by `flow/layout_picture.py` from the final database and DEF (`make picture`): signal routing on M2 to M7 in light tints, supply straps faint, the eight SRAM macros (line buffers LB0 to LB5 in two rows on the west, the trajectory SRAM and the kernel queue east of the keep-out) and the keep-out, which holds no cell, no M1 to M5 shape and, in release 1.2, no signal wire on M6 or M7 either. `runs/layout_1_1.png` is release 1.1 (run F5) and `runs/layout.png` release 1.0 (run F3).*
 
-**Status: release 1.2 signed off (run G1), signed off as a release (run G2) and rebuilt by one `make signoff` from a clean clone of its commit with every figure and checksum repeated (run G3), with every goal, `[frozen]` and all 15 own checks passing. The bench after release 1.2 (commit 09969b6) passes on the RTL and both netlists (run G4) and passes the release bars on G3's build with 13 of 13 faults caught (run G5). Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. Its design and views are unchanged since; commit 09969b6 adds checks only. The outline is 163.1 x 116.5 um in every release.
+**Release 1.3 is in progress and not signed off (run H1):** its south pins are one M5 track wide (rule M5.W.3), the router keeps the kit's spacing at short edges, and an own deck measures that spacing on the whole layout, with 83 M1.S.2 markers still open. Its first sign-off failed on the netlist names of six ECO hold buffers (fixed, not yet signed off again) and on clock skew (60.5 ps against 44.4) and slew (77.8 ps against 60) at a few pins; see `runs/h1_release_1_3.rst`. **Status of release 1.2: signed off (run G1), signed off as a release (run G2) and rebuilt by one `make signoff` from a clean clone of its commit with every figure and checksum repeated (run G3), with every goal, `[frozen]` and all 15 own checks passing. The bench after release 1.2 (commit 09969b6) passes on the RTL and both netlists (run G4) and passes the release bars on G3's build with 13 of 13 faults caught (run G5). Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. Its design and views are unchanged since; commit 09969b6 adds checks only. The outline is 163.1 x 116.5 um in every release.
 
 ## Targets and results
 
@@ -81,6 +81,7 @@ Closed:
 
 Open:
 
+- Release 1.3 (run H1): 83 M1.S.2 markers of the own short-edge deck on the whole layout (V1 pads across the inner corner of C-shaped output pins, listed in `signoff/pending`); port-register skew 60.5 ps and one clock pin at 77.8 ps of slew; a sign-off of the build with the renamed hold-buffer nets (commit d5095c4) has not run. The sign-off's kit deck reads a sample of the die's windows and misses spacing at short edges; `signoff/decks/short_edges.drc` stands in for the latter (verification notes, section Layout checks).
 - Every timing, power and IR figure rests on the SRAMs' typical-only views and stated powers, so it is an estimate.
 - The VSS drop of release 1.2 is 2.31% against the 2.5% limit, at the tree's root buffer just below the keep-out's corner, where release 1.1 had 1.10%. The port-register skew is 37.1 ps against 44.4 ps (32.0 ps in release 1.1). Both pass, with less room than before.
 - Top-level wires over the block on M6 and M7 are not in the block's parasitics. The integration notes ask the top to check them against the abstract of release 1.2 and to time them flat.
