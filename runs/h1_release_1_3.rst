@@ -43,3 +43,8 @@ Sign-off of the second ECO pass
 - Failed because the final netlist declared ``hold_leftover13924`` to ``hold_leftover13929`` both as wires and as instances, since ``insert_buffer`` gave a buffer and its new net one name: gatesim, equiv, rtl, structure, crossings, frozen, power, ir, goals (no power figure) and, on those nets, parasitics. The own check ``make scan-sim`` failed on the same names. Commit d5095c4 names the nets ``hold_leftover_net*``; its rebuild from the ECO stage has not been signed off.
 - Failed on the layout: ``clocks``, 7 of 10 items. Port-register skew 60.5 ps at SS against 44.4 ps (2 of 162 port registers, ``u_splat_cross.deviation[21]_reg`` at 223.6 ps against a mean of 284 ps), and clock-pin slew 77.8 ps at TT against 60 ps at one of 5,139 pins (``u_line_buffer.g_buffer[0].u_sram.read_done_reg/CLK``), in both modes. Release 1.2 had 37.1 ps and 38.6 ps. The cause has not been found.
 - Own checks: 15 of 18 passed. ``check-short-edges`` failed on the 83 markers; ``check-short-edges-damaged`` failed because it asked for exactly one failing rule, which a layout with open M1.S.2 markers never gives (changed in d5095c4); ``scan-sim`` failed on the netlist names.
+
+Rebuild of the ECO stage at commit d5095c4
+------------------------------------------
+
+``make views`` from the routed database again: hold at FF +7.23 ps and setup at SS +5.27 ps (flow figures), the hold buffers' nets are ``hold_leftover_net*``, and ``make check-short-edges-damaged`` passes (the damage adds one M2.S.2 marker to the 83 M1.S.2). The timing views differ from the first pass's in some arc values and were copied to ``views/1.3`` again; the abstract, constraints and chain description are the same. No sign-off of this build has run.
