@@ -17,6 +17,7 @@ foreach {key value} [read_figures $report_dir/route_global_figures.txt] {
 # DETAILED ROUTE
 set drc_file $report_dir/route_drc.rpt
 cover_via_pads
+cover_pin_notches
 detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1 {*}$via_in_pin_args
 set markers 0
 if {[file exists $drc_file]} {
@@ -29,6 +30,7 @@ set open_nets [unrouted_nets]
 if {$open_nets} { error "$open_nets signal nets have no wires after detailed route" }
 uncover_keepout
 uncover_via_pads
+uncover_pin_notches
 # Detailed routing takes most of the stage, so its result is kept before anything else can stop the run.
 write_db $flow_dir/5_2_detailed.odb
 

@@ -113,6 +113,13 @@ set hold_buffer BUFx2_ASAP7_75t_R
 # change in extraction after the ECO route. In run E3 a repair of six buffers routed in 13 minutes.
 set eco_hold_margin 7                            ;# ps
 set hold_rounds 6                                ;# buffers added at most to one endpoint after repair
+# Clock pins judged on the extracted wires before the repair (flow/eco.tcl, CLOCK PINS). The sign-off
+# allows 60 ps of clock-pin slew at TT and port registers within 5% of the period (44.4 ps) of the mean
+# arrival at every corner; the targets leave room for the change that the ECO route brings.
+set eco_clock_slew_target 50                     ;# ps at SS
+set port_skew_target 30                          ;# ps from the mean arrival, late at SS and early at FF
+set clock_pin_buffer BUFx4_ASAP7_75t_L           ;# the tree's leaf buffer
+set clock_pin_rounds 4                           ;# buffers added at most in front of one clock pin
 
 # FINISH
 set hold_signoff_margin 5                        ;# ps at FF in both modes, for the flat top's worse hold
