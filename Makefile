@@ -251,6 +251,57 @@ check-short-edges-damaged: | $(GDS_STAMP)
 	        || { echo "damage short edges: the check failed for another reason"; exit 1; }; \
 	    echo "damage short edges: caught"
 
+# KIT DECK ON EVERY WINDOW
+# The sign-off's drc check runs the kit's deck on a sample of the die's 10 um windows. This check runs the
+# same deck on every window, each clipped flat with a 1 um halo, and counts no marker of a rule that the
+# flow's stock gcd design breaks too (signoff/decks/kit_stock_rules.txt, written by scripts/kit_stock_rules.sh).
+# The damaged copy has one M5 box 48 nm wide, twice the minimum width, in the middle of the window that
+# holds the keep-out's centre, and must fail with M5.W.3 markers at that box. It runs only the nine windows
+# around the box.
+KIT_DECK_DIR := $(FLOW_DIR)/kit_deck
+KIT_DECK_WINDOW := 10
+KIT_DECK_ARGS = --jobs 6 --window $(KIT_DECK_WINDOW) --halo 1.0 --stock signoff/decks/kit_stock_rules.txt
+
+# One M5 box in the middle of the window that holds a point: GDS, top cell, x, y, window size, copy.
+define kit_deck_damage
+import math
+import sys
+import klayout.db as db
+gds, top_name, x, y, window, out = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4]), float(sys.argv[5]), sys.argv[6]
+layout = db.Layout()
+layout.read(gds)
+top = layout.cell(top_name)
+die = top.dbbox()
+x = die.left + (math.floor((x - die.left) / window) + 0.5) * window
+y = die.bottom + (math.floor((y - die.bottom) / window) + 0.5) * window
+top.shapes(layout.layer(50, 0)).insert(db.DBox(x - 0.024, y - 0.1, x + 0.024, y + 0.1))
+layout.write(out)
+print(f"added an M5 box of 48 x 200 nm at ({x:.3f}, {y:.3f}) um in {out}")
+endef
+export kit_deck_damage
+
+.PHONY: check-kit-deck check-kit-deck-damaged
+check-kit-deck: | $(GDS_STAMP)
+	$(PYTHON_EXE) scripts/kit_deck_windows.py $(FLOW_DIR)/6_final.gds $(call kit_value,set design) $(KIT_DECK_DIR) $(KIT_DECK_ARGS)
+
+check-kit-deck-damaged: | $(GDS_STAMP)
+	@mkdir -p $(DAMAGE_DIR)
+	@set -- $(KEEPOUT_ARGS); \
+	    $(PYTHON_EXE) -c "$$kit_deck_damage" $(FLOW_DIR)/6_final.gds $$1 $$(awk "BEGIN { print $$2 * $$5 }") $$(awk "BEGIN { print $$3 * $$6 }") \
+	        $(KIT_DECK_WINDOW) $(DAMAGE_DIR)/kit_deck.gds > $(DAMAGE_DIR)/kit_deck.log 2>&1 || { cat $(DAMAGE_DIR)/kit_deck.log; exit 1; }
+	@set -- $(KEEPOUT_ARGS); \
+	    box=$$(sed -n 's/^added an M5 box .* at (\([-0-9.]*\), \([-0-9.]*\)).*/\1 \2/p' $(DAMAGE_DIR)/kit_deck.log); \
+	    $(PYTHON_EXE) scripts/kit_deck_windows.py $(DAMAGE_DIR)/kit_deck.gds $$1 $(KIT_DECK_DIR)/damaged $(KIT_DECK_ARGS) --near $$box \
+	        > $(DAMAGE_DIR)/kit_deck.check 2>&1; \
+	    status=$$?; \
+	    grep -E '^(M5.W.3|KIT DECK WINDOWS)' $(DAMAGE_DIR)/kit_deck.check; \
+	    if [ $$status -eq 0 ]; then echo "damage kit deck: the check passed a damaged GDS"; exit 1; fi; \
+	    box_x=$$(sed -n 's/^added an M5 box .* at (\([-0-9.]*\), .*/\1/p' $(DAMAGE_DIR)/kit_deck.log); \
+	    grep -qE '^KIT DECK WINDOWS FAIL [0-9]+ markers in [0-9]+ rules, 0 of [0-9]+ windows not run$$' $(DAMAGE_DIR)/kit_deck.check \
+	        && grep -q "^M5.W.3 at ($$box_x, " $(KIT_DECK_DIR)/damaged/summary.txt \
+	        || { echo "damage kit deck: the check failed for another reason"; exit 1; }; \
+	    echo "damage kit deck: caught"
+
 # LAYOUT PICTURE
 # Two pictures of the finished database: the routing with macros and keep-out (runs/layout.png is a copy
 # of it for the recorded run), and the cells coloured by unit.
@@ -523,6 +574,7 @@ check-keepout-tracks-damaged: | $(FINISH_STAMP)
 
 OWN_CHECKS += check-hold-cells check-keepout-tracks check-hold-cells-damaged check-keepout-tracks-damaged
 OWN_CHECKS += check-short-edges-cases check-short-edges check-short-edges-damaged
+OWN_CHECKS += check-kit-deck check-kit-deck-damaged
 # POWER AND CLOCK BREAKDOWN
 # A finished database and its sign-off run, broken down for the before-and-after tables of a release:
 # power by group, register clock pins, the clock tree at SS and FF, and hold cells by the path they sit on.

@@ -633,11 +633,13 @@ The first pass (run G1) met every target of the table above. Its figures are in 
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 laid out again so that the layout keeps rules of the kit that the sign-off's deck does not show. It has release 1.2's RTL, constraints, synthesis, placement and clock tree settings, and it is built from synthesis by the same flow with three changes:
+Release 1.3 is release 1.2 laid out again so that the layout keeps rules of the kit that the sign-off's deck does not show. It has release 1.2's RTL, constraints, synthesis, placement and clock tree settings, and it is built from synthesis by the same flow with these changes:
 
 - The south pins ``clk``, ``rst_n`` and ``scan_en`` were 48 nm wide on M5, an even multiple of the layer's 24 nm minimum width, which rule M5.W.3 bars. Each is now 24 nm wide and 0.4 um long, on the M5 track nearest its former centre: ``clk`` at x 81.564 um, ``rst_n`` at 79.548 um and ``scan_en`` at 83.532 um. Their layer, edge, length and order stay.
 - On M1 to M3 the kit asks 25 nm between an edge of at most 36 nm and a longer edge (rule S.2), and more between two short edges (S.3 to S.5), while the technology LEF holds the router to 18 nm beside a side. The detailed router takes only access points whose V1 pad lies inside the cell's M1 pin, and it keeps signal wires 25 nm from the short sides of the grid's M3 via pads, which are obstructions while it routes.
+- The via-in-pin rule does not keep a V1 pad inside a C-shaped output pin. Where a bar of such a pin faces another shape of its cell 18 nm away, a pad that hangs 11 nm from the bar into the pin's notch leaves a bar edge under 36 nm at 18 nm, which rule S.2 bars. While the router works, an M1 strip in the notch, 20 nm from the bar and 18 nm from the upright bar, keeps such pads out, and a pad centred on the bar or on the upright bar keeps its access.
 - The ECO stage buffers each hold endpoint inside its margin on the routed parasitics before its repair, which judges touched nets on estimated wires.
+- The ECO stage also judges the clock pins on the routed parasitics before its repair. A flop whose clock-pin slew at SS is over 50 ps gets a leaf buffer of its own beside it, and a register on a port path clocked more than 30 ps before the mean arrival, at SS or at FF, gets one in front of its clock pin, up to four. The tree builder can hang a flop on an inner node of the tree 50 um from its buffer, or clock a scan chain's last flop far ahead of the mean, and neither is seen before the wires exist.
 
 The block keeps release 1.1's function, register map, ports, outline, macros and their places, clock, modes and port budgets, and release 1.2's targets (section Release 1.2) hold as they are. Two more targets are added: the kit's deck finds nothing, and a deck of the project's own (the verification notes, section Layout checks) finds no spacing at short edges under the kit's values on M1 to M3 (rules S.1 to S.5) and no line ends on adjacent M5 or M7 tracks closer than 40 nm (rule S.3), on the whole layout. What cannot be met is listed as an open item with its figure.
 

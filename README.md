@@ -123,6 +123,8 @@ The test command is `make ci`. It checks that the test vectors match the referen
 | `make keepout-tracks` | signal nets, straps and free tracks above the keep-out on M6 to M9 (integration notes) |
 | `make check-final`, `make check-final-damaged` | the specification's targets that the sign-off command does not measure, on the final database, and the same check on a damaged copy, which must fail |
 | `make check-keepout-gds`, `make check-keepout-gds-damaged` | every M1 to M5 and V1 to V4 shape of the GDS against the keep-out, and the same on a copy with one M3 box in it, which must fail |
+| `make check-short-edges`, `make check-short-edges-cases`, `make check-short-edges-damaged` | the own deck for spacing at short edges on M1 to M3 and tips on adjacent M5 and M7 tracks on the whole GDS, on the case layout that must give exactly its expected markers (in `make ci`), and on a copy with one M2 gap, which must fail |
+| `make check-kit-deck`, `make check-kit-deck-damaged` | the kit's deck on every 10 um window of the GDS, six at a time, counting no rule that the flow's stock gcd design breaks (`signoff/decks/kit_stock_rules.txt`, from `scripts/kit_stock_rules.sh`), and the same on a copy with one M5 box 48 nm wide, which must fail on M5.W.3 |
 | `make breakdown` | the power of a finished database by group, its registers' clock-pin power, its clock tree and its hold cells by path, from its sign-off run (`BREAKDOWN_ODB`, `BREAKDOWN_SPEF` and `BREAKDOWN_SIGNOFF` name another release's) |
 | `make release-1-1-references` | rewrites the files of `signoff/release_1_1/` (hold-cell count, free tracks over the keep-out, die, rows, macros and pins) from release 1.1's final database |
 | `make picture` | the layout picture with macros and keep-out, and the picture coloured by unit |
