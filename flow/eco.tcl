@@ -157,7 +157,7 @@ proc port_register_pins {} {
                 foreach iterm [$net getITerms] {
                     if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
                     set inst [$iterm getInst]
-                    set name [$inst getName]
+                    set name [string map {\\ {}} [$inst getName]]
                     if {[dict exists $registers $name]} {
                         dict set found $name [dict get $registers $name]
                         continue
@@ -338,9 +338,18 @@ check_placement -verbose
 # TOUCHED NETS
 # A hold repair that tries a buffer and takes it back leaves the net's pins as they were but drops
 # its wires, so a net without wires counts as touched too.
+# A net that the detailed route left with a marker loses its wires too, so that it gets a new guide.
+set marker_nets {}
+if {[file exists $report_dir/route_drc.rpt]} {
+    set handle [open $report_dir/route_drc.rpt]
+    foreach {line name} [regexp -all -inline {net:(\S+)} [read $handle]] { dict set marker_nets $name 1 }
+    close $handle
+}
+puts "nets with router markers, routed again: [dict keys $marker_nets]"
 set touched 0
 foreach net [signal_nets] {
     set name [$net getName]
+    if {[dict exists $marker_nets $name]} { dict set moved_nets $name 1 }
     set wired [expr {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2}]
     if {$wired && [dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net] && ![dict exists $moved_nets $name]} continue
     incr touched
