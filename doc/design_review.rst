@@ -299,3 +299,43 @@ Release 1.2 keeps the function but changes the implementation, the flow and the 
      - ``make check-floorplan`` in CI, and ``make scan-sim`` on the final database (run G1: 8 chains)
 
 Runs F7 and G1 have shown each of these, and run G3 repeated G1's figures by a single ``make signoff`` of release 1.2 from a clean clone (RV-12).
+
+Release 1.3
+-----------
+
+Release 1.3 answers faults in release 1.2's layout that its sign-off passed. The rules that the flow's deck leaves out were taken from the kit's design rule manual, with a drawn case for each, and the clock findings come from the sign-off of the first pass (run H1). The fixes are in the floorplan, the router's obstructions, the ECO stage and the own checks (specification, section Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - LAY-01
+     - The south pins ``clk``, ``rst_n`` and ``scan_en`` are 48 nm wide on M5, an even multiple of the minimum width, which M5.W.3 bars. The sign-off draws 41 of 204 windows and only ``--seed 5`` puts one on them.
+     - serious
+     - Each pin is one M5 track wide on the track nearest its former centre, listed under ``[frozen]`` ``except``. The kit's deck runs on every window in an own check.
+     - ``make check-kit-deck`` and ``make check-kit-deck-damaged`` (run H2), the tool row ``kit-deck:drc:windows``
+   * - LAY-02
+     - The kit's deck reports none of the M1 to M3 spacing rules at short edges (S.1 to S.5) and none of the tips on adjacent M5 and M7 tracks (S.3). The stock gcd block breaks them 121 times.
+     - serious
+     - An own deck measures them. The router takes V1 pads only inside the cells' pins and keeps 25 nm from the grid's M3 via pads.
+     - ``make check-short-edges-cases`` (CI), ``make check-short-edges``, ``make check-short-edges-damaged``, the fault ``gds_short_edge_gap`` and the own deck in ``drc``
+   * - LAY-03
+     - The via-in-pin rule lets a V1 pad hang 11 nm from a bar of a C-shaped output pin into its notch, which leaves a bar edge under 36 nm at 18 nm from the cell's own shape (M1.S.2, 83 markers in run H1).
+     - serious
+     - An M1 strip in each such notch is an obstruction while the router works.
+     - ``make check-short-edges`` (run H2: no marker)
+   * - LAY-04
+     - The tree hangs one flop on an inner net 51 um from its buffer (77.8 ps of clock-pin slew at TT, limit 60) and clocks a scan chain's last flop 60.5 ps ahead of the mean (limit 44.4). The flow measured neither.
+     - serious
+     - The ECO stage measures both on the extracted wires and adds leaf buffers.
+     - ``clocks`` at sign-off (run H2)
+   * - LAY-05
+     - The ECO's hold buffers and their nets had one name, which broke every netlist check of run H1.
+     - serious
+     - The nets get names of their own.
+     - ``gatesim``, ``equiv``, ``rtl`` and ``make scan-sim`` (run H2)

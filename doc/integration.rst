@@ -98,7 +98,7 @@ Signal pins are on M4 on the west and east edges and on M5 on the north and sout
      - M5
      - 3
      - ``rst_n``, ``clk``, ``scan_en``
-     - x 79.55, 81.55 and 83.55
+     - x 79.55, 81.55 and 83.55 (79.548, 81.564 and 83.532 from release 1.3)
 
 Every signal port has a buffer of its own next to its pin. The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every port carries 4 fF.
 
@@ -199,7 +199,7 @@ Top-level wires over the block on M6 and M7 couple to the block's wires, which t
 Clock
 -----
 
-``clk`` enters at x 81.55 um on the south edge and drives one tree, on which the SRAM clock pins hang with the flops. The block's own constraints count the port budgets from the mean clock arrival at its registers. The hand-off SDC files carry the same budgets as plain numbers against the edge of ``clk`` at the block's pin: each input budget is later and each output budget earlier by the mean arrival, 240.9 ps at SS for ``-max`` and 140.3 ps at FF for ``-min`` (run F3). For example, ``traj_data`` has an input delay of 690.9 ps (``-max``) and 140.3 ps (``-min``). These files therefore time setup at SS and hold at FF only. A neighbour's register clocked at the block's mean arrival sees exactly the budgets of the interface note.
+``clk`` enters at x 81.55 um on the south edge (81.564 um from release 1.3) and drives one tree, on which the SRAM clock pins hang with the flops. The block's own constraints count the port budgets from the mean clock arrival at its registers. The hand-off SDC files carry the same budgets as plain numbers against the edge of ``clk`` at the block's pin: each input budget is later and each output budget earlier by the mean arrival, 240.9 ps at SS for ``-max`` and 140.3 ps at FF for ``-min`` (run F3). For example, ``traj_data`` has an input delay of 690.9 ps (``-max``) and 140.3 ps (``-min``). These files therefore time setup at SS and hold at FF only. A neighbour's register clocked at the block's mean arrival sees exactly the budgets of the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +401,15 @@ In release 1.2 only the supply straps cross the box on M6 and M7 (4 ``VDD`` and 
      - 1.55%, 2.31%
 
 The block's own VSS drop in release 1.2 is 2.31%, at the tree's root buffer just below the keep-out's south-east corner, against 1.10% in release 1.1, so less of the drop limit is left for the top to share there. Timing, power and IR rest on the SRAMs' typical-only views and stated powers and are estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again so that the layout keeps rules of the kit that the sign-off's sampled deck does not show (Mariner-TRR specification, section Release 1.3). Its function, register map, outline, ports, pin order, supply pins, macro places, clock, modes and port budgets are release 1.2's. For the top level, these things change:
+
+- The south pins ``clk``, ``rst_n`` and ``scan_en`` are 24 nm wide on M5, one track, where they were 48 nm wide, and 0.4 um long. Their centres move to the nearest M5 track, by at most 18 nm: ``rst_n`` at x 79.548 um, ``clk`` at 81.564 um and ``scan_en`` at 83.532 um. The top must route to the new shapes in the abstract.
+- The block is routed anew, so its wires on M6 and M7 over the block are in new places. The top must check its own wires against the abstract of release 1.3.
+- The timing views, constraints and parasitics are new. The clock tree is release 1.2's design, with leaf buffers added in front of 66 early port registers and beside one flop in the ECO stage, so the port-register skew is smaller.
+- The scan chains are stitched anew at placement, so the order of the flops in each chain is new. Their lengths and polarities are release 1.2's (chains 0 to 2 of 643, inverted, chains 3 to 7 of 642, true). The chain description of release 1.3 must be used with its netlist.
+
+The hand-off set is the same eleven files, and the abstract, timing views, constraints and scan chain description are committed in ``views/1.3/``. The release notes list their SHA-256.

@@ -1,6 +1,57 @@
 Mariner-TRR releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again so that the layout keeps rules of the kit that the sign-off's sampled deck does not show (specification, section Release 1.3). Its function, register map, outline, ports, pin order, macro places, clock, modes and port budgets are release 1.2's. It was built by run H2 from synthesis at commit ebad8cf. It is not signed off: the state of its sign-off and the items left open are in run H2's record and in ``signoff/pending``.
+
+What changes for the top level:
+
+- The south pins ``clk``, ``rst_n`` and ``scan_en`` are one M5 track (24 nm) wide and 0.4 um long, at x 81.564, 79.548 and 83.532 um.
+- The abstract, timing views, constraints, parasitics and scan chain order are new (integration notes, section Release 1.3).
+
+.. list-table:: Hand-off set of release 1.3 (run H2, ``make checksums``)
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - File
+     - Content
+     - SHA-256
+   * - ``mariner_trr.gds``
+     - layout (SRAMs as black boxes)
+     - ``e01e127ac832472b1a4773c02ffe822c587296a24e9f2d4e254e142cfb7c6977``
+   * - ``mariner_trr.lef``
+     - abstract
+     - ``fdeaaf3036d249cdae9933aaaec719247e5768acfc77f3f170e5c3cfe33b0415``
+   * - ``mariner_trr.scan``
+     - scan chain description
+     - ``ca073ee5bb0e04e21f89711bb072a36130203c922223c009c37c1f7a3effc855``
+   * - ``mariner_trr.spef``
+     - extracted parasitics
+     - ``3b9fee7c1b1dc745a5407bf94b20136f9d12f02d2507aa88f267bce422b9d20c``
+   * - ``mariner_trr.v``
+     - netlist without fill and taps
+     - ``27fbecbf1c880df466e120ad3127c455d6dfcf4e86b489171f003a87f5ae1b52``
+   * - ``mariner_trr_func.sdc``
+     - constraints, func
+     - ``9136577ee44ee8a6adf4dc79e5b612eb859f17848ea8613667ee31dba367a0a1``
+   * - ``mariner_trr_func_fast.lib``
+     - timing, func, FF
+     - ``567ff9816f1213f008e9b769c02884fb21e13035bfcf2eeaf9dc420df996ceaa``
+   * - ``mariner_trr_func_slow.lib``
+     - timing, func, SS
+     - ``569225d928b83089a56f13774480b988339ab7d549e84422a3fd855dc70e30ee``
+   * - ``mariner_trr_shift.sdc``
+     - constraints, shift
+     - ``d417494d1b10f2dfe84f91d7a6f5115b47007375cb56bd5b7a2210ee3d4fdd3f``
+   * - ``mariner_trr_shift_fast.lib``
+     - timing, shift, FF
+     - ``28d1130784508670c4b00c63512249eddae216a638800e6e040f97e47141fcb6``
+   * - ``mariner_trr_shift_slow.lib``
+     - timing, shift, SS
+     - ``ee123027c5ae5fec3afd5d5f6db5f5495e4a4b87606dbedc179eb0b1d2b61b07``
+
 Release 1.2
 -----------
 

@@ -202,6 +202,48 @@ The sign-off's ``drc`` check runs the kit's deck on a sample of the die's 10 um 
 - ``make check-short-edges-cases`` (CI): the case layout must give exactly the 22 markers of ``tests/cases/short_edges.expected``, with none at the cases that sit at a rule or that another rule covers. A changed count in the expected list made it fail.
 - ``make check-short-edges-damaged`` and the fault ``gds_short_edge_gap``: an M2 tip 22 nm from an M2 side at the keep-out's centre must fail on ``M2.S.2`` alone.
 
+On the flow's stock gcd block the deck found 121 markers (84 M1.S.2, 19 M1.S.4, 10 M1.S.5, 8 M3.S.2), and 1 after the routing changes of release 1.3 (specification, section Release 1.3). On release 1.3's first pass (run H1) it found 83 markers of M1.S.2, each a V1 pad hanging from a bar of a C-shaped output pin into its notch. With the notch strips of commit dc7f38b, gcd gives none and release 1.3 (run H2) none of the 17 rules on the whole layout.
+
+``make check-kit-deck`` stands in for the windows that the sign-off leaves out. It cuts the GDS into the same 10 um windows, clips each flat with a 1 um halo, runs the kit's deck on every one of them, six at a time, and counts only markers whose centre lies in the window proper. Rules that the flow's stock gcd design breaks too are not counted. They are listed in ``signoff/decks/kit_stock_rules.txt``, which ``scripts/kit_stock_rules.sh`` writes from a stock build (GATE.S.1, LIG.S.4-5, M1.S.2, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2). A window that does not run, times out or gives a report that cannot be read fails the check. On gcd, cut into 4 um windows, the counted markers equal a whole-die run's rule for rule. ``make check-kit-deck-damaged`` adds one M5 box 48 nm wide at the keep-out's centre and must fail on M5.W.3 at that box, running the nine windows around it. Note these limits:
+
+- A stock rule is not judged at all, and M1.S.2 among them is left to the own deck.
+- A rule that reaches further than the halo is not judged faithfully near a window's edge. The latch-up rule ACTIVE.LUP.1 sizes by 30 um, and GATE.AUX.2 by more.
+- Flat windows count every placed copy of a fault, so counts differ from the sign-off's hierarchical ones.
+
+Both gaps of the sign-off's check stand in ``signoff/pending`` as tool rows.
+
+Four-state and scan shift simulations), but only on netlists, so the bench's mutants of that term cannot be caught on the RTL.
+- The four-state run cuts its second segment by one reset of three cycles at one place in a line. Requests still pending at a reset, output stalls during readback and writes in the first packet after a reset are left to the bench's ``reset`` and ``config`` runs, which start from known values.
+- The wrap of the count at 2^24 in the RTL, which needs 16.7 million lines. The model's wrap is a unit test.
+
+The project's own checks
+------------------------
+
+- ``model/test_model.py``: 16 hand-worked values from the specification. A copy of the model without the yaw rounding, and one with the vertical taps reversed, each failed it.
+- ``model/gen_cases.py --check``: an edited hex digit in one expected-output file, and a deleted record file, each made it fail.
+- ``scripts/check_floorplan.tcl``: ``make check-floorplan-damaged`` runs it on a copy with a line buffer moved into the keep-out and on a copy with a pin on the wrong edge, and passes only if both fail.
+- The same script on the final database (``make check-final``) holds the specification's targets that the sign-off tool does not measure: utilization by the specification's formula (DR-08), the placed-cell count against the planned 50,000 within a fifth (DR-18), SLVT at most 28% of cells, no cell and no M1 to M5 shape of any net in the keep-out (signal wires read segment by segment and via by via from each net's wire, router patches judged on the GDS by ``make check-keepout-gds``), pins on their edges and on M4 or M5, the scan chains, and no signal wire above M7. ``make check-final-damaged`` runs it on a copy of the final database with an added signal wire across the keep-out on M3 that goes on up to M8, and passes only if both the keep-out and the layer items fail. An earlier version of the layer item stopped reading a wire at its first patch, and it had never run on a routed database.
+- ``scripts/check_hold_margin.sh`` (``make check-hold-margin``) holds the finished design's hold slack at FF in ``func`` and ``shift``, from the finish stage's reports on the extracted parasitics, to the block's sign-off margin of 5 ps. It failed on the F2 build (+0.83 ps in both modes), and ``make check-hold-margin-damaged`` shows it failing on a copy of the figures 1 ps under the margin.
+- ``scripts/check_abstract.py`` (``make check-abstract``) reads the abstract and fails on any pin or obstruction over the keep-out on the implant layers, M1 to M5 and V1 to V4, and on M6 or M7 without an obstruction there or with one that covers the whole box. It failed on the abstract of run F2 (13 layers) and passes on the abstract written from the F2 database by the current views stage. ``make check-abstract-damaged`` shows it failing on a copy with one M3 obstruction at the keep-out's centre.
+- ``scripts/keepout_tracks.tcl`` (``make keepout-tracks``) counts what crosses above the keep-out for the integration notes. It failed on a database that could not be read, on the placed database (no routed signal wires) and on a routed copy with an M3 wire across the box. A truncated database made OpenROAD crash and hang in its stack-trace handler, which the script does not guard against.
+- The same script with release 1.1's list of free tracks (``make check-keepout-tracks``) fails when anything of the block lies on an M6 or M7 track that release 1.1 leaves free over the keep-out (PWR-03). ``make check-keepout-tracks-damaged`` puts one signal wire on a listed M6 track across the box and passes only if the check fails on that track alone.
+- ``scripts/hold_cells.tcl`` (``make check-hold-cells``) counts the hold buffers and delay cells of the final database and fails above half of release 1.1's 3,256, which the same script counted on release 1.1's final database of run F5. ``make check-hold-cells-damaged`` adds one unplaced hold buffer more than that limit and passes only if the check fails on the count. Both new checks were seen to fail on their damaged copies when they were added.
+- The sign-off configuration has a fault for each damaged copy above (``[[fault]]``, the hold-cell and reserved-track faults among them), made by the same damage scripts (``scripts/damage_floorplan.tcl``, ``scripts/damage_gds.py``, ``scripts/scan_shift_damage.tcl``, ``scripts/damage_file.sh`` and two patches in ``tests/cases/faults/``). The four-state, scan and final-wire faults run at a release only, because each takes minutes.
+- The flow's own stops: reading an SDC that names a missing port stopped with STA-0366, an SDC without the ``scan_out`` delays left 8 unconstrained endpoints and stopped placement, a sliver row beside a macro stopped the floorplan with PSM-0069, and a macro past the core stopped the macro legality check.
+
+Layout checks
+-------------
+
+The sign-off's ``drc`` check runs the kit's deck on a sample of the die's 10 um windows (41 of 204) and fails on each rule that stock blocks do not break. Two kinds of fault pass it:
+
+- A fault outside the sampled windows. Release 1.2's south pins were 48 nm wide on M5 and broke rule M5.W.3; only a draw with ``--seed 5`` puts a window on them.
+- Spacing at short edges. On a layout made to break each rule (``tests/cases/short_edges.py``), the kit's deck reports none of the M1 to M3 spacing rules S.1 to S.5 and none of the tips on adjacent M5 and M7 tracks (S.3): its filters drop every M1 to M3 gap whose marker touches an edge of another length class, and it widens M5 and M7 shapes along the wires, where M4 and M6 are rightly widened across them.
+
+``signoff/decks/short_edges.drc`` measures the second kind. It classes each pair of facing edges on M1 to M3 by length, as the design rule manual's Table 3.12.1 does (over 36 nm, 24 to 36 nm, under 24 nm), and measures the spacing each class pair asks. On M5 and M7 it widens each shape across its tracks by one pitch and measures 40 nm between tips on adjacent tracks. The rule for line ends on adjacent tracks with a parallel run (S.4) is not measured. The deck runs in the sign-off's ``drc`` check as an own deck (items ``own/short_edges/RULE``) and on the whole layout by ``make check-short-edges``, and ``scripts/drc_markers.py`` counts its markers by rule.
+
+- ``make check-short-edges-cases`` (CI): the case layout must give exactly the 22 markers of ``tests/cases/short_edges.expected``, with none at the cases that sit at a rule or that another rule covers. A changed count in the expected list made it fail.
+- ``make check-short-edges-damaged`` and the fault ``gds_short_edge_gap``: an M2 tip 22 nm from an M2 side at the keep-out's centre must fail on ``M2.S.2`` alone.
+
 On the flow's stock gcd block the deck found 121 markers (84 M1.S.2, 19 M1.S.4, 10 M1.S.5, 8 M3.S.2), and 1 after the routing changes of release 1.3 (specification, section Release 1.3). On release 1.3 (run H1) it finds 83 markers of M1.S.2 and none of the other 16 rules. Each is a V1 pad that the router puts on the M2 track along the edge of the top or bottom bar of a C-shaped output pin (AND4x1, AND5x1 and OR5x1 in each Vt, and the clock gate's GCLK): the pad sticks 11 nm into the pin's notch and leaves a bar edge of 25 to 29 nm that faces the cell's own shape 18 nm away. They are listed in ``signoff/pending``.
 
 Four-state and scan shift simulations
@@ -349,7 +391,7 @@ Not run
 -------
 
 - The five slow faults (four-state run, scan shift, final wire) outside a release. The release run covers them.
-- The kit's deck on every window of the die. The sign-off runs it on 41 of 204 windows. A run of the flow's deck on the whole of run H1's layout before its second ECO was stopped unfinished after more than an hour, so no full-die result exists. The own deck for spacing at short edges runs on the whole layout.
+- A judged run of the kit's deck on every window. ``make check-kit-deck`` runs it on all 204 windows (run H2) but counts 13 rules that the gcd design, with no grid above M6, does not give for its stock list, so it fails, and the sign-off judges its 41 windows only.
 - LVS with device extraction (no ASAP7 deck) and antenna rules (none in the kit).
 - Timing with SRAM views at SS and FF (the kit has typical only), so every timing figure is an estimate.
 - ``make signoff`` of commit 09969b6 or later as one command. Its checks ran on run G3's build in runs G4 and G5, but not inside one ``make signoff``.

@@ -427,9 +427,21 @@ Every run of the flow that decided something is listed here, failed ones too. Ti
      - +7.23 (FF)
      - 0
      - 0 (router); kit's deck passes on its windows, own deck 83 M1.S.2
+   * - H2
+     - 704907b
+     - ebad8cf
+     - release 1.3 from H1's global route (notch strips while routing, clock pins judged in the ECO stage), then ``make signoff``: SIGNOFF OPEN, ``routing`` open on one M3 marker at the keep-out's edge
+     - 3
+     - 53,281
+     - 51.56%
+     - +8.36
+     - 0
+     - +7.41 (FF)
+     - 0
+     - 1 (router, keep-out obstruction); own deck 0; kit's deck on all windows fails on 13 rules (stock list)
 
 P8 is ``make place`` on the committed files, and repeats P7 exactly, as did ``make ci`` from a clean clone (50,915 cells, -38.1 ps). From C1 on, timing is reported at SS for setup and at FF for hold, with propagated clocks. ``p8_placement.png`` is its placement, drawn by ``flow/picture.py`` from the flow's box list; ``layout.png`` is the routed F3 layout and ``layout_units.png`` its cells coloured by unit, both drawn by ``flow/layout_picture.py`` from the final database and DEF (``make picture``).
 
-From R3 on, timing is from extracted parasitics; the F1 to F6 figures are the sign-off command's (``signoff.csv`` holds F3's for release 1.0 and F5's for release 1.1), the others OpenROAD's. ``layout_1_1.png`` is the routed layout of release 1.1 (F5) with the cells that its ECO added in blue (``make eco-picture`` at its commit), and ``layout_1_2.png`` the routed layout of release 1.2 (G1, ``make picture``). From F7 on, ``signoff.csv`` holds the main line's figures, G1's for release 1.2.
+From R3 on, timing is from extracted parasitics; the F1 to F6 figures are the sign-off command's (``signoff.csv`` holds F3's for release 1.0 and F5's for release 1.1), the others OpenROAD's. ``layout_1_1.png`` is the routed layout of release 1.1 (F5) with the cells that its ECO added in blue (``make eco-picture`` at its commit), and ``layout_1_2.png`` the routed layout of release 1.2 (G1, ``make picture``). From F7 on, ``signoff.csv`` holds the main line's figures: G1's for release 1.2 at its commit, and H2's for release 1.3 since.
 
-Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``, ``f4_release.rst``, ``e4_eco.rst`` (E4, E5 and the ECO stage of F5a and F5), ``f5_signoff.rst`` (F5a, F5 and F6), ``c2_clock_tree.rst``, ``f7_rebuild.rst``, ``g1_release_1_2.rst`` (G1a, G1 and G2), ``g3_rebuild.rst`` (G3, G4 and G5), ``h1_release_1_3.rst``.
+Records: ``p1_first_placement.rst``, ``p2_p5_lane_products.rst``, ``p5_p7_zones.rst``, ``c1_clock_tree.rst``, ``r1_route.rst``, ``r2_route_fill.rst``, ``r3_route.rst``, ``e1_eco.rst``, ``f1_signoff.rst``, ``e2_eco.rst``, ``f2_signoff.rst``, ``e3_eco.rst``, ``f3_signoff.rst``, ``f4_release.rst``, ``e4_eco.rst`` (E4, E5 and the ECO stage of F5a and F5), ``f5_signoff.rst`` (F5a, F5 and F6), ``c2_clock_tree.rst``, ``f7_rebuild.rst``, ``g1_release_1_2.rst`` (G1a, G1 and G2), ``g3_rebuild.rst`` (G3, G4 and G5), ``h1_release_1_3.rst``, ``h2_release_1_3.rst``.

@@ -1400,24 +1400,26 @@ MACRO mariner_trr
      RECT  11.701 10.112 12.229 19.552 ;
      RECT  11.989 88.704 12.229 103.328 ;
      RECT  2.592 29.529 13.045 30.201 ;
-     RECT  10.741 70.4 13.091 70.432 ;
+     RECT  2.592 72.729 13.093 73.401 ;
+     RECT  13.093 72.729 13.619 74.592 ;
      RECT  10.885 21.312 14.197 26.336 ;
      RECT  2.592 83.529 16.453 84.201 ;
      RECT  16.453 83.529 16.501 84.576 ;
      RECT  13.621 86.016 16.501 86.048 ;
      RECT  14.197 21.312 16.693 26.848 ;
      RECT  13.045 28.864 16.741 31.264 ;
-     RECT  16.741 28.864 17.077 31.776 ;
+     RECT  16.741 28.864 16.981 31.776 ;
      RECT  12.229 7.929 17.173 19.552 ;
      RECT  16.693 20.928 17.173 26.848 ;
-     RECT  17.077 28.224 17.413 31.776 ;
+     RECT  16.981 28.224 17.461 31.776 ;
      RECT  2.592 2.529 18.133 3.201 ;
      RECT  17.173 7.929 18.469 26.848 ;
      RECT  18.469 7.744 19.381 26.848 ;
-     RECT  17.413 28.224 19.381 32.352 ;
+     RECT  17.461 28.224 19.381 32.352 ;
      RECT  16.501 83.529 20.485 86.048 ;
-     RECT  2.592 72.729 24.373 73.401 ;
-     RECT  17.173 74.688 24.373 74.72 ;
+     RECT  2.592 34.929 23.029 35.601 ;
+     RECT  13.619 72.729 24.373 73.401 ;
+     RECT  17.269 74.688 24.373 74.72 ;
      RECT  24.309 60.288 24.419 60.32 ;
      RECT  12.229 87.744 28.979 103.328 ;
      RECT  28.979 87.744 29.027 103.2 ;
@@ -1436,38 +1438,38 @@ MACRO mariner_trr
      RECT  30.275 88.929 31.379 95.001 ;
      RECT  31.379 91.648 31.381 95.001 ;
      RECT  29.843 97.6 31.429 102.624 ;
-     RECT  2.592 34.929 31.477 35.601 ;
-     RECT  31.285 82.112 31.765 86.944 ;
+     RECT  31.765 80.896 31.861 80.928 ;
+     RECT  31.285 82.496 31.861 86.944 ;
      RECT  31.381 91.648 31.909 95.968 ;
      RECT  31.429 97.28 31.909 102.624 ;
-     RECT  31.379 88.929 32.387 90.016 ;
+     RECT  31.379 88.929 32.339 90.016 ;
      RECT  31.333 12.736 32.483 32.352 ;
      RECT  2.592 78.129 32.725 78.801 ;
-     RECT  31.765 80.896 32.869 86.944 ;
-     RECT  32.869 80.704 33.253 86.944 ;
-     RECT  32.387 88.929 33.541 89.601 ;
+     RECT  31.861 80.896 32.869 86.944 ;
+     RECT  32.869 80.704 33.205 86.944 ;
+     RECT  32.339 88.929 33.541 89.601 ;
      RECT  30.851 7.744 33.589 11.36 ;
      RECT  32.483 12.736 33.589 15.008 ;
      RECT  31.909 91.648 33.781 102.624 ;
-     RECT  33.253 80.704 34.597 87.328 ;
+     RECT  33.205 80.704 34.597 87.328 ;
      RECT  33.541 88.768 34.597 89.601 ;
      RECT  33.781 91.392 34.597 102.624 ;
      RECT  33.589 7.744 34.693 15.008 ;
-     RECT  34.693 6.848 35.173 15.008 ;
-     RECT  32.483 16.384 35.173 32.352 ;
-     RECT  34.597 80.704 35.557 89.601 ;
-     RECT  34.597 91.392 35.557 103.264 ;
+     RECT  34.693 6.848 35.317 15.008 ;
+     RECT  32.483 16.384 35.317 32.352 ;
+     RECT  34.597 80.704 35.605 89.601 ;
+     RECT  34.597 91.392 35.605 103.264 ;
      RECT  18.133 2.529 36.421 4.512 ;
      RECT  36.421 2.529 36.805 5.536 ;
-     RECT  35.173 6.848 36.805 32.352 ;
+     RECT  35.317 6.848 36.805 32.352 ;
      RECT  32.725 76.992 37.861 78.801 ;
      RECT  36.805 2.529 37.909 32.352 ;
      RECT  24.373 72.729 39.349 74.72 ;
      RECT  37.861 76.352 39.349 78.801 ;
-     RECT  35.557 80.704 47.075 103.264 ;
+     RECT  35.605 80.704 47.075 103.264 ;
      RECT  47.075 80.704 47.123 103.072 ;
      RECT  37.909 2.529 47.125 32.544 ;
-     RECT  31.477 34.112 47.125 35.601 ;
+     RECT  23.029 34.112 47.125 35.601 ;
      RECT  47.123 80.704 47.171 102.688 ;
      RECT  2.592 110.529 47.173 111.201 ;
      RECT  47.171 80.704 47.315 102.112 ;
@@ -1492,25 +1494,21 @@ MACRO mariner_trr
      RECT  47.555 2.529 49.523 14.001 ;
      RECT  47.555 16.256 49.523 16.864 ;
      RECT  49.523 12.992 49.619 14.001 ;
+     RECT  48.755 29.529 49.619 32.544 ;
      RECT  47.507 80.704 49.619 89.601 ;
-     RECT  48.755 29.529 49.715 32.544 ;
      RECT  49.523 16.256 49.763 16.288 ;
-     RECT  49.715 32.32 49.763 32.544 ;
      RECT  49.043 18.729 49.859 20.256 ;
      RECT  47.459 34.112 49.859 35.601 ;
      RECT  49.523 2.529 49.907 10.784 ;
-     RECT  49.763 32.32 50.099 32.352 ;
+     RECT  49.619 32.32 50.099 32.352 ;
      RECT  48.755 23.552 50.243 28 ;
      RECT  49.907 5.056 50.435 10.784 ;
-     RECT  2.592 40.329 50.677 41.001 ;
-     RECT  2.592 51.129 50.821 51.801 ;
-     RECT  50.821 50.816 51.397 51.801 ;
+     RECT  2.592 51.129 51.397 51.801 ;
      RECT  50.149 53.44 51.397 53.472 ;
-     RECT  50.677 39.872 51.443 41.001 ;
      RECT  49.619 80.704 51.829 86.944 ;
      RECT  50.435 5.056 51.875 10.4 ;
-     RECT  51.397 50.816 51.875 53.472 ;
-     RECT  51.875 51.129 52.165 53.472 ;
+     RECT  51.397 51.129 52.165 53.472 ;
+     RECT  52.165 51.129 52.307 54.112 ;
      RECT  50.243 24.129 53.075 28 ;
      RECT  51.875 7.104 53.603 10.4 ;
      RECT  53.075 27.968 53.603 28 ;
@@ -1518,8 +1516,8 @@ MACRO mariner_trr
      RECT  51.829 80.704 54.325 87.008 ;
      RECT  49.619 88.384 54.325 89.601 ;
      RECT  51.875 5.056 54.467 5.088 ;
-     RECT  52.165 51.129 54.517 53.6 ;
-     RECT  49.715 29.529 54.947 30.88 ;
+     RECT  52.307 51.129 54.517 53.6 ;
+     RECT  49.619 29.529 54.947 30.88 ;
      RECT  54.517 49.856 54.965 53.6 ;
      RECT  54.325 80.704 54.965 89.601 ;
      RECT  54.965 49.856 55.029 53.92 ;
@@ -1531,9 +1529,9 @@ MACRO mariner_trr
      RECT  55.029 72.729 58.547 89.601 ;
      RECT  58.163 49.344 59.363 53.92 ;
      RECT  57.635 92.48 60.659 92.512 ;
-     RECT  59.363 50.304 62.387 53.92 ;
-     RECT  62.387 50.304 62.723 53.6 ;
-     RECT  62.723 51.129 64.933 53.6 ;
+     RECT  59.363 50.304 62.291 53.92 ;
+     RECT  62.291 51.129 62.387 53.92 ;
+     RECT  62.387 51.129 64.933 53.6 ;
      RECT  64.933 49.984 65.509 53.6 ;
      RECT  58.547 80.64 65.797 89.601 ;
      RECT  65.797 80.64 66.179 90.08 ;
@@ -1547,11 +1545,11 @@ MACRO mariner_trr
      RECT  68.677 105.129 68.869 106.656 ;
      RECT  68.677 93.504 69.301 95.001 ;
      RECT  69.301 93.184 69.589 95.001 ;
-     RECT  47.603 99.729 70.069 100.401 ;
+     RECT  47.603 99.729 69.685 100.401 ;
      RECT  69.397 97.856 70.117 97.888 ;
-     RECT  70.069 99.729 70.117 100.512 ;
+     RECT  69.685 99.729 70.117 100.512 ;
      RECT  66.179 80.768 70.357 90.08 ;
-     RECT  51.443 40.329 70.693 41.001 ;
+     RECT  2.592 40.329 70.693 41.001 ;
      RECT  70.693 40.329 71.557 41.312 ;
      RECT  69.493 44.416 71.605 44.448 ;
      RECT  66.949 45.729 71.605 53.984 ;
@@ -1578,21 +1576,19 @@ MACRO mariner_trr
      RECT  74.965 72.729 76.693 106.656 ;
      RECT  76.693 72.32 76.933 106.656 ;
      RECT  75.395 40.329 87.827 53.28 ;
-     RECT  49.859 34.929 88.597 35.601 ;
-     RECT  88.597 34.929 89.219 36.832 ;
+     RECT  75.829 54.656 88.405 54.688 ;
      RECT  87.827 40.329 90.659 53.216 ;
      RECT  90.659 40.329 90.995 51.801 ;
      RECT  90.659 53.184 91.043 53.216 ;
      RECT  90.995 40.329 91.235 41.312 ;
+     RECT  88.405 54.656 91.235 55.008 ;
      RECT  91.235 40.329 92.195 41.184 ;
      RECT  92.195 40.329 92.243 41.12 ;
      RECT  90.995 43.008 92.339 51.801 ;
-     RECT  75.829 54.656 92.917 54.688 ;
-     RECT  2.592 56.529 92.917 57.201 ;
-     RECT  92.917 54.656 93.155 57.201 ;
-     RECT  93.155 54.656 93.875 54.688 ;
+     RECT  91.235 54.656 93.827 54.688 ;
      RECT  76.933 72.256 93.875 106.656 ;
      RECT  75.205 107.968 94.115 108.064 ;
+     RECT  94.069 53.312 94.643 53.344 ;
      RECT  92.339 43.84 95.219 51.801 ;
      RECT  93.875 72.256 95.219 106.08 ;
      RECT  94.115 108.032 95.459 108.064 ;
@@ -1604,102 +1600,98 @@ MACRO mariner_trr
      RECT  95.555 72.256 96.323 91.616 ;
      RECT  96.179 105.129 96.323 106.08 ;
      RECT  96.227 93.504 96.371 98.08 ;
-     RECT  96.371 98.048 96.419 98.08 ;
+     RECT  96.371 98.048 96.467 98.08 ;
      RECT  96.323 75.52 96.755 91.616 ;
      RECT  96.179 99.729 96.899 103.264 ;
-     RECT  96.179 110.208 96.899 111.201 ;
-     RECT  96.899 99.729 97.139 101.344 ;
-     RECT  96.899 110.272 97.331 111.201 ;
+     RECT  96.899 99.729 96.947 101.344 ;
      RECT  77.221 65.408 97.523 65.44 ;
      RECT  96.899 103.232 97.523 103.264 ;
      RECT  96.755 75.52 98.099 91.488 ;
      RECT  96.371 93.504 99.107 96.224 ;
-     RECT  99.107 93.504 101.123 95.776 ;
-     RECT  97.331 110.336 101.267 111.201 ;
+     RECT  96.179 110.016 100.355 111.201 ;
+     RECT  99.107 93.504 101.171 95.776 ;
      RECT  98.099 76.352 101.507 90.784 ;
      RECT  101.507 85.568 102.083 90.784 ;
-     RECT  97.139 99.729 102.083 100.512 ;
+     RECT  96.947 99.729 102.083 100.512 ;
      RECT  102.083 88.929 102.659 90.784 ;
+     RECT  101.413 113.792 102.805 113.824 ;
      RECT  96.323 72.256 103.475 74.208 ;
      RECT  101.507 76.352 103.763 84.201 ;
-     RECT  101.123 93.504 103.763 95.001 ;
+     RECT  101.171 93.504 103.763 95.001 ;
      RECT  103.763 76.352 104.339 82.144 ;
-     RECT  104.821 113.28 105.539 113.504 ;
-     RECT  105.539 113.28 105.923 113.312 ;
-     RECT  104.339 76.352 107.651 81.12 ;
-     RECT  2.592 61.929 107.749 62.601 ;
+     RECT  102.805 112.832 104.819 113.824 ;
+     RECT  104.819 113.792 104.965 113.824 ;
+     RECT  104.965 113.792 105.491 114.08 ;
+     RECT  104.339 76.352 106.643 81.12 ;
+     RECT  105.491 113.792 107.317 113.824 ;
+     RECT  107.317 113.024 107.507 113.824 ;
+     RECT  106.643 76.352 107.651 80.032 ;
      RECT  76.597 58.944 107.795 58.976 ;
+     RECT  107.651 76.48 108.229 80.032 ;
      RECT  95.219 43.84 108.323 49.632 ;
      RECT  103.475 72.256 108.323 73.888 ;
+     RECT  102.083 85.632 108.323 87.264 ;
      RECT  108.323 43.84 108.371 44.448 ;
      RECT  103.763 83.529 108.853 84.201 ;
-     RECT  102.083 85.632 108.853 87.264 ;
-     RECT  108.323 45.729 108.899 49.632 ;
-     RECT  107.651 76.48 109.139 81.12 ;
-     RECT  108.853 83.529 109.331 87.264 ;
-     RECT  89.219 34.929 109.333 35.601 ;
+     RECT  107.507 113.792 108.899 113.824 ;
+     RECT  108.323 45.729 108.995 49.632 ;
+     RECT  108.853 83.529 109.043 84.64 ;
+     RECT  108.229 76.48 109.139 81.12 ;
      RECT  108.371 43.84 109.475 43.872 ;
-     RECT  108.899 49.216 109.475 49.632 ;
+     RECT  108.995 49.216 109.475 49.632 ;
      RECT  108.323 72.32 109.571 73.888 ;
-     RECT  109.139 76.992 110.293 81.12 ;
-     RECT  109.333 34.929 110.963 36.512 ;
-     RECT  108.899 45.729 111.203 47.904 ;
-     RECT  109.331 85.952 111.587 87.264 ;
-     RECT  107.749 61.929 111.731 62.88 ;
-     RECT  110.293 76.992 111.731 81.76 ;
-     RECT  111.587 86.464 111.731 87.264 ;
-     RECT  111.731 86.464 111.779 86.752 ;
-     RECT  111.731 76.992 112.931 81.12 ;
-     RECT  112.741 42.496 113.603 42.528 ;
+     RECT  108.995 45.729 111.203 47.904 ;
+     RECT  108.323 85.952 111.203 87.264 ;
+     RECT  100.355 110.208 111.395 111.201 ;
+     RECT  111.203 85.952 111.635 86.752 ;
+     RECT  111.635 86.464 111.779 86.752 ;
+     RECT  109.139 76.992 112.931 81.12 ;
      RECT  109.571 72.729 113.795 73.888 ;
      RECT  109.475 49.216 114.035 49.248 ;
      RECT  111.203 45.729 115.187 47.584 ;
      RECT  112.931 81.088 116.869 81.12 ;
-     RECT  112.931 76.992 119.701 79.264 ;
-     RECT  116.869 80.896 119.701 81.12 ;
-     RECT  119.701 76.992 120.085 81.12 ;
-     RECT  120.085 76.992 120.901 81.696 ;
-     RECT  109.331 83.529 120.901 84.201 ;
-     RECT  120.901 76.992 121.619 84.201 ;
-     RECT  121.619 78.129 122.435 81.824 ;
-     RECT  122.435 78.129 123.683 81.12 ;
-     RECT  123.683 80.896 124.787 81.12 ;
-     RECT  120.901 17.024 124.835 17.056 ;
-     RECT  111.779 86.72 125.749 86.752 ;
-     RECT  125.749 85.824 127.715 86.752 ;
-     RECT  127.715 86.72 128.291 86.752 ;
-     RECT  124.787 81.088 131.123 81.12 ;
-     RECT  113.795 72.729 131.893 73.401 ;
-     RECT  131.893 71.808 133.619 73.401 ;
-     RECT  123.683 78.129 133.859 79.264 ;
-     RECT  139.909 59.264 140.101 59.296 ;
-     RECT  140.101 58.752 140.147 59.296 ;
-     RECT  111.731 61.929 140.197 62.601 ;
-     RECT  140.147 58.752 147.781 58.784 ;
+     RECT  116.869 80.896 119.797 81.12 ;
+     RECT  121.093 64.576 121.619 64.608 ;
+     RECT  112.931 76.992 121.619 79.264 ;
+     RECT  119.797 80.896 121.619 82.144 ;
+     RECT  121.619 80.896 122.195 81.76 ;
+     RECT  102.083 99.729 124.213 100.401 ;
+     RECT  124.213 98.752 124.979 100.401 ;
+     RECT  122.195 80.896 125.459 81.12 ;
+     RECT  111.779 86.72 125.845 86.752 ;
+     RECT  125.845 85.952 127.187 86.752 ;
+     RECT  127.187 86.72 128.291 86.752 ;
+     RECT  125.459 81.088 131.123 81.12 ;
+     RECT  92.243 40.329 131.653 41.001 ;
+     RECT  131.653 40.329 132.899 42.144 ;
+     RECT  121.619 78.129 133.427 79.264 ;
+     RECT  2.592 61.929 140.197 62.601 ;
+     RECT  139.909 58.752 148.069 58.784 ;
+     RECT  148.069 58.752 148.741 60 ;
      RECT  140.197 61.376 148.835 62.601 ;
-     RECT  147.781 58.624 149.171 58.784 ;
-     RECT  149.171 58.752 151.811 58.784 ;
+     RECT  148.741 58.624 148.979 60 ;
+     RECT  148.979 58.752 151.811 58.784 ;
      RECT  49.907 2.529 159.12 3.201 ;
      RECT  53.603 7.929 159.12 8.601 ;
      RECT  49.619 13.329 159.12 14.001 ;
      RECT  49.859 18.729 159.12 19.401 ;
      RECT  53.795 24.129 159.12 24.801 ;
      RECT  54.947 29.529 159.12 30.201 ;
-     RECT  110.963 34.929 159.12 35.601 ;
-     RECT  92.243 40.329 159.12 41.001 ;
+     RECT  49.859 34.929 159.12 35.601 ;
+     RECT  132.899 40.329 159.12 41.001 ;
      RECT  115.187 45.729 159.12 46.401 ;
      RECT  95.219 51.129 159.12 51.801 ;
-     RECT  93.155 56.529 159.12 57.201 ;
+     RECT  2.592 56.529 159.12 57.201 ;
      RECT  148.835 61.929 159.12 62.601 ;
      RECT  2.592 67.329 159.12 68.001 ;
-     RECT  133.619 72.729 159.12 73.401 ;
-     RECT  133.859 78.129 159.12 78.801 ;
-     RECT  121.619 83.529 159.12 84.201 ;
+     RECT  113.795 72.729 159.12 73.401 ;
+     RECT  133.427 78.129 159.12 78.801 ;
+     RECT  109.043 83.529 159.12 84.201 ;
      RECT  102.659 88.929 159.12 89.601 ;
      RECT  103.763 94.329 159.12 95.001 ;
-     RECT  102.083 99.729 159.12 100.401 ;
+     RECT  124.979 99.729 159.12 100.401 ;
      RECT  96.323 105.129 159.12 105.801 ;
-     RECT  101.267 110.529 159.12 111.201 ;
+     RECT  111.395 110.529 159.12 111.201 ;
      RECT  159.12 2.913 159.312 3.201 ;
      RECT  159.12 8.313 159.312 8.601 ;
      RECT  159.12 13.713 159.312 14.001 ;
@@ -1738,11 +1730,12 @@ MACRO mariner_trr
      RECT  143.288 2.529 143.832 2.913 ;
      RECT  154.088 2.529 154.632 2.913 ;
      RECT  42.752 21.557 42.784 21.931 ;
+     RECT  24.488 2.913 25.768 22.197 ;
+     RECT  24.488 22.197 26.912 22.507 ;
      RECT  42.176 22.709 42.208 22.891 ;
-     RECT  85.824 41.781 85.856 41.963 ;
      RECT  55.04 48.885 55.072 49.845 ;
      RECT  54.528 49.845 55.072 52.149 ;
-     RECT  24.488 2.913 25.768 60.277 ;
+     RECT  24.488 22.507 25.768 60.277 ;
      RECT  46.088 2.913 47.368 73.525 ;
      RECT  45.888 73.525 47.368 73.653 ;
      RECT  54.528 52.149 55.136 91.947 ;

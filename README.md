@@ -2,13 +2,33 @@
 
 Mariner-TRR is the trajectory-synchronized TDI reference renderer of one sensor tap of a photomask inspector's image ASIC. It takes the 12-bit reference image of a 512-pixel tap as lines on an AXI4-Stream input, builds a 7 x 7 separable smear kernel for every line from the last 256 interferometer records of the stage, and sends the smeared reference to the comparator. It is one flat ASAP7 block on one clock at 1.125 GHz (888 ps, closed at SS, 0.63 V, 100 C), with eight SRAM macros.
 
-![Layout of release 1.2 (run G1)](runs/layout_1_2.png)
+![Layout of release 1.3 (run H2)](runs/layout_1_3.png)
 
-*Layout of release 1.2 (run G1), drawn by `flow/layout_picture.py` from the final database and DEF (`make picture`): signal routing on M2 to M7 in light tints, supply straps faint, the eight SRAM macros (line buffers LB0 to LB5 in two rows on the west, the trajectory SRAM and the kernel queue east of the keep-out) and the keep-out, which holds no cell, no M1 to M5 shape and, in release 1.2, no signal wire on M6 or M7 either. `runs/layout_1_1.png` is release 1.1 (run F5) and `runs/layout.png` release 1.0 (run F3).*
+*Layout of release 1.3 (run H2), drawn by `flow/layout_picture.py` from the final database and DEF (`make picture`): signal routing on M2 to M7 in light tints, supply straps faint, the eight SRAM macros (line buffers LB0 to LB5 in two rows on the west, the trajectory SRAM and the kernel queue east of the keep-out) and the keep-out, which holds no cell, no M1 to M5 shape and no signal wire on M6 or M7. `runs/layout_1_2.png` is release 1.2 (run G1), `runs/layout_1_1.png` release 1.1 (run F5) and `runs/layout.png` release 1.0 (run F3).*
 
-**Release 1.3 is in progress and not signed off (run H1):** its south pins are one M5 track wide (rule M5.W.3), the router keeps the kit's spacing at short edges, and an own deck measures that spacing on the whole layout, with 83 M1.S.2 markers still open. Its first sign-off failed on the netlist names of six ECO hold buffers (fixed, not yet signed off again) and on clock skew (60.5 ps against 44.4) and slew (77.8 ps against 60) at a few pins; see `runs/h1_release_1_3.rst`. **Status of release 1.2: signed off (run G1), signed off as a release (run G2) and rebuilt by one `make signoff` from a clean clone of its commit with every figure and checksum repeated (run G3), with every goal, `[frozen]` and all 15 own checks passing. The bench after release 1.2 (commit 09969b6) passes on the RTL and both netlists (run G4) and passes the release bars on G3's build with 13 of 13 faults caught (run G5). Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. Its design and views are unchanged since; commit 09969b6 adds checks only. The outline is 163.1 x 116.5 um in every release.
+**Release 1.3 (run H2) ends SIGNOFF OPEN and is not signed off.** Its south pins are one M5 track wide (rule M5.W.3), the router keeps the kit's spacing at short edges, the ECO stage mends the clock pins that failed the first pass, and the own deck for short edges finds no marker on the whole layout. 30 checks pass, `clocks` among them. `routing` is open on one router marker, an M3 wire 16 nm from the keep-out's obstruction, and the own full-window run of the kit's deck fails on 13 rules that the stock design it is calibrated on does not break (`signoff/pending`, `runs/h2_release_1_3.rst`). **Status of release 1.2: signed off (run G1), signed off as a release (run G2) and rebuilt by one `make signoff` from a clean clone of its commit with every figure and checksum repeated (run G3), with every goal, `[frozen]` and all 15 own checks passing. The bench after release 1.2 (commit 09969b6) passes on the RTL and both netlists (run G4) and passes the release bars on G3's build with 13 of 13 faults caught (run G5). Release 1.1 rebuilt by one command and signed off again (run F7). Release 1.0 signed off (runs F3 and F4).** Release 1.2 is a new implementation of release 1.1 from synthesis: the block's own power on the workload falls from 17.53 to 14.96 mW, the cell area from 7,264.6 to 7,026.7 um2 and the hold cells from 3,256 to 920, with release 1.1's function, outline, pins and macro places. Its design and views are unchanged since; commit 09969b6 adds checks only. The outline is 163.1 x 116.5 um in every release.
 
 ## Targets and results
+
+### Release 1.3
+
+Release 1.3's figures are the sign-off command's in run H2 (`make signoff SIGNOFF_FLAGS=--record` on the build of commit ebad8cf, with the views, the open items and the recorded figures committed after it), unless the row names the project's own check. They rest on the SRAMs' typical-only views and stated powers, so timing, power and IR are estimates. The release 1.2 column is run G1's.
+
+| Target (specification) | Limit | Release 1.3 (H2, ebad8cf) | Release 1.2 (G1) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, `routing` open on one marker (below) | SIGNOFF PASS |
+| South pins `clk`, `rst_n`, `scan_en` | no M5 width an even multiple of 24 nm (M5.W.3) | 24 nm wide, 0.4 um long, on the nearest M5 track; `frozen` passes with the three pins under `except` | 48 nm wide |
+| Spacing at short edges, M1 to M3 (S.1 to S.5), tips on adjacent M5 and M7 tracks (S.3) | no marker on the whole layout | 0 markers (`make check-short-edges`) | not measured (83 M1.S.2 markers in run H1) |
+| Kit's deck | no marker | `drc` passes on its 41 of 204 windows. On all 204 windows (`make check-kit-deck`) 13 rules have markers that the stock gcd design does not break, all but ACTIVE.LUP.1 also in the sign-off's own windows, where it counts them as stock (open) | 41 windows pass |
+| Router markers | none | 1, M3 spacing to the keep-out's obstruction at (63.73, 54.07) um (open) | 0 |
+| Clock-pin slew at TT, port-register skew | 60 ps, 44.4 ps | 38.9 ps, 30.5 ps (`func`, SS), `clocks` passes | 38.6 ps, 37.1 ps |
+| Setup at SS, hold at FF | met | +8.4 ps (`func`), +7.4 ps (both modes) | +17.8 ps, +7.0 ps |
+| Block's own power on the workload at TT | at most 15.8 mW (goal) | 14.949 mW, goals 7 of 7 pass | 14.958 mW |
+| Cell area, placed cells | at most 7,264.6 um2 (goal) | 7,004.3 um2, 53,281 cells | 7,026.7 um2, 53,474 |
+| Static IR drop | 2.5% per rail | 1.55% VDD, 1.95% VSS | 1.55%, 2.31% |
+| Faults of the own checks | each caught | 7 of 7 | 7 of 7 |
+
+### Release 1.2
 
 Release 1.2 is a new implementation of release 1.1 from synthesis, for power and area, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets. Its figures are the sign-off command's in run G1 (`make signoff SIGNOFF_FLAGS=--record` on the build of commit 2729b9b, signed off at commit 53c6b37, whose only change is the committed views), unless the row names the project's own check. Run G3, one `make signoff` in a clean clone of the release commit 2980bd3, gave every one of them again, and `record` found all 18 recorded figures equal. Release 1.1's are those of run F7, the rebuild of commit ac842db by one command, which repeated run F5's figures. Timing, power and IR rest on the SRAMs' typical-only views and stated powers, so they are estimates.
 
@@ -70,6 +90,7 @@ The block's own power on the workload run at TT, from the sign-off's per-instanc
 
 Closed:
 
+- Release 1.3 (run H2): the south pins one M5 track wide (M5.W.3), an own deck for spacing at short edges on M1 to M3 and tips on adjacent M5 and M7 tracks with no marker on the whole layout, and the clock-pin slew and port-register skew of the first pass mended in the ECO stage (`clocks` passes, 38.9 ps and 30.5 ps). The hold buffers' nets have names of their own, so every netlist check passes again.
 - Specification, interface and integration notes, review tables (DR-01 to DR-22, RV-01 to RV-12 and RV-15, ECO-01 to ECO-05 and PWR-01 to PWR-08) and reference model, with the test vectors generated from the model. The main line carries release 1.1's function. The specification's limits are locked.
 - RTL of every unit at full size, with the eight macros behind wrappers. The configuration registers and the command word now load through clock gates. The testbench has twelve runs, checked beat for beat against the model.
 - The whole flow from synthesis to GDS and the hand-off views, driven by make with content-hash stages, with the global route as a stage of its own where changes are judged.
@@ -81,18 +102,19 @@ Closed:
 
 Open:
 
-- Release 1.3 (run H1): 83 M1.S.2 markers of the own short-edge deck on the whole layout (V1 pads across the inner corner of C-shaped output pins, listed in `signoff/pending`); port-register skew 60.5 ps and one clock pin at 77.8 ps of slew; a sign-off of the build with the renamed hold-buffer nets (commit d5095c4) has not run. The sign-off's kit deck reads a sample of the die's windows and misses spacing at short edges; `signoff/decks/short_edges.drc` stands in for the latter (verification notes, section Layout checks).
+- Release 1.3 (run H2) is not signed off. One router marker stays open in `routing`: an M3 wire of net `_32638_` 16 nm below the keep-out's M3 obstruction, where the router keeps 18 nm, which a second route of the net from a new guide left in place. The GDS has no M3 in the keep-out there.
+- The sign-off's `drc` check runs the kit's deck on 41 of the 204 windows and its deck does not measure spacing at short edges. Both stand in `signoff/pending` as tool rows. The own full-window run (`make check-kit-deck`) fails on 13 rules, because its stock list comes from the gcd design, which has no grid above M6. Twelve of them are marked in the sign-off's own windows too, and ACTIVE.LUP.1 measures 30 um, more than a clipped window's halo.
 - Every timing, power and IR figure rests on the SRAMs' typical-only views and stated powers, so it is an estimate.
 - The VSS drop of release 1.2 is 2.31% against the 2.5% limit, at the tree's root buffer just below the keep-out's corner, where release 1.1 had 1.10%. The port-register skew is 37.1 ps against 44.4 ps (32.0 ps in release 1.1). Both pass, with less room than before.
 - Top-level wires over the block on M6 and M7 are not in the block's parasitics. The integration notes ask the top to check them against the abstract of release 1.2 and to time them flat.
-- DRC runs on 41 of the 204 windows that the sign-off command draws, LVS traces metal without device extraction, and the kit has no antenna rules.
+- LVS traces metal without device extraction, and the kit has no antenna rules.
 - Control mutant 110 (`u_kernel_regs.u_along_gate.enable` inverted) and, in some runs of the command, control mutant 109 stay survivors. Both change no output, by reasoning and not by proof, so no test at the ports catches them. The reset of the active configuration copies reaches no port, and only the scan unload on the final database holds it, so an RTL mutant of it cannot be caught. The scan shift simulation now takes about 11 minutes. The verification notes list these and the four-state run's limits.
 
 ## Releases
 
 ### Release 1.2
 
-Release 1.2 is commit 2980bd3: the flow of commit 2729b9b, built in run G1, with its hand-off views in `views/1.2/` and its figures in `runs/signoff.csv`. It is a new implementation of release 1.1 from synthesis that cuts the block's own power by 14.7% and its hold cells by 72%, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets, so the top level takes it in place of release 1.1 with new views. `make signoff` in a clean clone builds it from synthesis and signs it off beside the project's own checks. Run G1 built it in one clean clone and ended SIGNOFF PASS with all 15 own checks passing, and the release run (run G2, `signoff run signoff/mariner_trr.toml --release` on G1's build at commit 2980bd3) ended SIGNOFF PASS as a release, with 32 checks, every fault caught and every recorded figure equal to G1's. Run G3 rebuilt it by one `make signoff` in a clean clone of 2980bd3 beside the lock and gave every figure, every recorded figure and all eleven checksums again. The design and views of release 1.2 are unchanged on the main line, and commit 09969b6 carries the improved bench: the four-state run's readbacks, the scan unload after reset and one more release fault. The hand-off set is the same eleven files, built by `make views` (`make checksums` prints their SHA-256, which the release notes list). For the top level, the abstract (no block signal over the keep-out on M6 and M7), the timing views and constraints (a later mean clock arrival), the chain order and polarities and the power change, while the outline, pins and supply stay (integration notes, section Release 1.2).
+Release 1.2 is commit 2980bd3: the flow of commit 2729b9b, built in run G1, with its hand-off views in `views/1.2/` and its figures in `runs/signoff.csv` at that commit. It is a new implementation of release 1.1 from synthesis that cuts the block's own power by 14.7% and its hold cells by 72%, with release 1.1's function, register map, ports, pin shapes, pin order, outline, macro places, clock, modes and port budgets, so the top level takes it in place of release 1.1 with new views. `make signoff` in a clean clone builds it from synthesis and signs it off beside the project's own checks. Run G1 built it in one clean clone and ended SIGNOFF PASS with all 15 own checks passing, and the release run (run G2, `signoff run signoff/mariner_trr.toml --release` on G1's build at commit 2980bd3) ended SIGNOFF PASS as a release, with 32 checks, every fault caught and every recorded figure equal to G1's. Run G3 rebuilt it by one `make signoff` in a clean clone of 2980bd3 beside the lock and gave every figure, every recorded figure and all eleven checksums again. The design and views of release 1.2 are unchanged on the main line, and commit 09969b6 carries the improved bench: the four-state run's readbacks, the scan unload after reset and one more release fault. The hand-off set is the same eleven files, built by `make views` (`make checksums` prints their SHA-256, which the release notes list). For the top level, the abstract (no block signal over the keep-out on M6 and M7), the timing views and constraints (a later mean clock arrival), the chain order and polarities and the power change, while the outline, pins and supply stay (integration notes, section Release 1.2).
 
 ### Release 1.1
 
@@ -141,7 +163,7 @@ The project needs these tools, which it does not install itself: the `signoff` c
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/verification.rst`: the test plan, the vector cases and the results.
 - `doc/integration.rst`: the hand-off views and what a top level needs to know.
-- `doc/release.rst`: releases 1.2, 1.1 and 1.0, their hand-off files with their checksums, and what stays open.
-- `views/`: the committed abstract, timing views, hand-off constraints and scan chain description of release 1.0 (run F3), in `views/1.1/` those of release 1.1 (run F5), and in `views/1.2/` those of release 1.2.
+- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their hand-off files with their checksums, and what stays open.
+- `views/`: the committed abstract, timing views, hand-off constraints and scan chain description of release 1.0 (run F3), in `views/1.1/` those of release 1.1 (run F5), in `views/1.2/` those of release 1.2, and in `views/1.3/` those of release 1.3.
 - `signoff/release_1_1/`: release 1.1's hold-cell count, free tracks over the keep-out and die, rows, macros and pins, against which release 1.2 is signed off.
 - `runs/`: the table of flow runs and a record of each run that decided something.
