@@ -16,7 +16,7 @@ In run H1 the own deck found 83 M1.S.2 markers, each a V1 pad hanging 11 nm from
     ...
     [INFO DRT-0267] cpu time = 06:59:30, elapsed time = 01:05:22, memory = 15704.47 (MB), peak = 18099.47 (MB)
 
-The detailed route took 65 minutes, against about 40 in H1. One router marker stays, an M3 spacing between net ``_32638_`` and the widened grid via pad obstructions at (63.72, 54.06) um. The ECO route routed the net again from a new guide and left the marker in place. Its other sources are the keep-out's M3 obstruction, whose edge it stands 16 nm below. ``make check-short-edges`` finds no marker of any of its 17 rules on the whole layout.
+The detailed route took 65 minutes, against about 40 in H1. One router marker stays, an M3 spacing between net ``_32638_`` and the widened grid via pad obstructions at (63.72, 54.06) um. The ECO route routed the net again from a new guide and left the marker in place. Its other source is the keep-out's M3 obstruction. The net runs on M2 along the keep-out's south edge on the top track (y 54.045 um), and the M3 pad of its VIA23 there reaches y 54.059 um, 16 nm from the obstruction at 54.075 um. A trial ECO round in a scratch folder (H2a, not committed) made the marker's box an obstruction as well, and the router put the via one M3 track west (x 63.585 um) with the same 16 nm, so the fix has to keep the net off that M2 track. ``make check-short-edges`` finds no marker of any of its 17 rules on the whole layout.
 
 Clock pins
 ----------
@@ -112,4 +112,6 @@ Sign-off
      - 
      - 14.949 mW
 
-Timing, power and IR rest on the SRAMs' typical-only views and are estimates. The own checks ran beside it. ``make check-kit-deck`` ran on the build before the last ECO round (204 windows, 31.6 s each on average, 18 minutes with six jobs) and failed on 13 rules, which ``signoff/pending`` lists with their counts: the stock list from gcd is too short for a die with a grid up to M9, and ACTIVE.LUP.1 reaches past the halo. The results of the other own checks on the final build are in the commit that records this run.
+Timing, power and IR rest on the SRAMs' typical-only views and are estimates.
+
+The own checks of ``make signoff`` ran on the same build. The loop stopped at ``check-final-damaged`` because an uncommitted edit of ``flow/eco.tcl`` (the H2a trial) made that target rebuild the ECO stage. ``make views`` then rebuilt the ECO stage from the routed database at commit 91b8fe3, and all eleven hand-off checksums came out equal to the sign-off's build (release notes, section Release 1.3). The remaining own checks ran on that rebuild, one ``make`` each. 19 of 20 passed, among them ``check-hold-cells`` (875 hold cells, limit 1,628), ``check-final`` (53,281 cells, 51.57% utilization, 7.88% SLVT), ``check-short-edges`` (no marker) and every damaged run. ``check-kit-deck`` failed on the 13 rules in ``signoff/pending`` (204 of 204 windows run, 43,342 counted markers), with the same counts as its first run.
